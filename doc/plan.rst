@@ -1,0 +1,862 @@
+====================
+vdcm_enc design plan
+====================
+
+The vdcm_enc block is the transform-mode datapath of a VDC-M encoder. It takes RGB pixels in
+raster order, two per cycle, and forms 8x2 blocks from each pair of lines. Each block is converted
+to YCoCg-R, and each of its three component blocks is predicted from reconstructed neighbours. The
+residual of the cheapest prediction mode is transformed and quantized, and the levels leave for the
+entropy coder together with the mode and the QP. The block also dequantizes, inverts and
+reconstructs every component block, so that the next block is predicted from the samples a decoder
+will see.
+
+One block is coded every 16 cycles of the 1.1 GHz core clock, which is one pixel a cycle
+(1.1 Gpix/s). The datapath is eight samples wide and handles one component row per cycle, so the
+six rows of a block (Y, Co and Cg, two rows each) occupy every stage for six of the sixteen cycles.
+A 272-bit bus between the two encoders of the display controller crosses the block with exactly two
+register stages.
+
+You will find the ports and registers in the vdcm_enc interface specification. The review findings
+that shaped this design and the runs that cover them are listed in the vdcm_enc design review.
+
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``vdcm_enc``, one flat level
+   * - Core clock
+     - ``clk``, 909 ps (1.1 GHz)
+   * - APB clock
+     - ``pclk``, 10 ns, asynchronous to ``clk``
+   * - Core reset
+     - ``rst_n``, active low, synchronised into ``core_rst_n``
+   * - APB reset
+     - ``presetn``, active low, synchronised into ``apb_rst_n``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with both clocks at 10 ns)
+   * - SDC clocks
+     - ``clk`` and ``pclk``, named as their ports
+   * - Parameter
+     - ``NUM_MODES``, the number of prediction modes, 4 to 8, default 6
+   * - ECO revisions
+     - ``eco1`` (chroma rounding offset) and ``eco2`` (clamp flag, built on ``eco1``)
+
+Every RTL module sits in a file of its own name under ``rtl/``. The wrappers ``sram_256x128``,
+``sram_128x64``, ``clk_gate``, ``sync_2ff`` and ``rst_sync`` hold every kit cell that the RTL
+instantiates.
+
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Unit
+     - Function
+     - Memory
+   * - ``pix_in``
+     - Pixel port register, slice geometry capture, beat count, flag check
+     -
+   * - ``line_buf``
+     - Stores the even line of each line pair and assembles 8x2 RGB blocks with the odd line
+     - 4 x 256x128
+   * - ``block_seq``
+     - 16-cycle slot grid, block launch, stalls
+     -
+   * - ``qp_in``
+     - One QP per block, clamped to 71
+     -
+   * - ``color_conv``
+     - RGB to YCoCg-R, one 8-sample component row a cycle
+     -
+   * - ``predictor``
+     - Every prediction mode from the above row and left column, SAD per mode, cheapest mode
+     -
+   * - ``fwd_xform``
+     - 2-point column transform and 8-point integer DCT on rows
+     -
+   * - ``quant``, ``dequant``
+     - Multiply, round and shift with the block QP, and the inverse scaling
+     -
+   * - ``inv_xform``, ``recon``
+     - Inverse transforms of both rows, prediction added, every sample clamped
+     -
+   * - ``recon_buf``
+     - Reconstructed bottom rows, even and odd block columns in separate banks
+     - 4 x 256x128
+   * - ``coef_out``
+     - Packs a block into seven 104-bit beats and queues them in the coefficient FIFO
+     - 2 x 128x64
+   * - ``apb_regs``
+     - APB registers and the settings crossing, in the ``pclk`` domain
+     -
+   * - ``pass_through``
+     - 272-bit bus, two register stages
+     -
+
+A block is launched by ``block_seq`` at a slot boundary, cycle T. At that cycle ``line_buf`` hands
+over the block and ``qp_in`` its QP, and the loop starts its reads of ``recon_buf``. The colour
+stage delivers the six component rows at T+3 to T+8 in the order Y0, Y1, Co0, Co1, Cg0, Cg1. The
+level rows leave the quantizer at T+13 to T+18 in the order Y lo, Y hi, Co lo, Co hi, Cg lo, Cg hi,
+each with its component's mode, and ``coef_out`` writes the block's seven beats into the FIFO.
+
+Every pipeline stage that holds data loads through a ``clk_gate`` whose enable is the stage's
+valid, one gate per stage bank. Valid and control bits run on the free clock.
+
+
+Algorithm
+=========
+
+The rules below are bit-exact, and the reference model follows them. The RTL must give exactly the
+model's levels, modes and reconstructed samples. All values are integers, and ``>>>`` is an arithmetic shift right.
+
+Colour conversion
+-----------------
+
+Each pixel is converted as follows::
+
+    Co = R - B
+    t  = B + (Co >>> 1)
+    Cg = G - t
+    Y  = t + (Cg >>> 1)
+
+Y lies in 0 to 1023, and Co and Cg lie in -1023 to 1023. A block gives three component blocks in the
+order Y, Co, Cg. Each has two rows of eight samples, ``s[y][x]``, where row 0 is the even line and
+x counts from the left.
+
+Neighbours
+----------
+
+A component block is predicted from reconstructed samples of the same component. Block column c
+runs from 0 to cols-1 (cols = width/8) and block row r counts line pairs. Both restart at 0 in
+every slice, so a block of another slice is never a neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Neighbour
+     - Samples
+     - Present when
+   * - A[0..7]
+     - Row 1 of the block above, (r-1, c)
+     - r > 0
+   * - A[8], A[9]
+     - Row 1, samples 0 and 1, of block (r-1, c+1)
+     - r > 0 and c < cols-1
+   * - AL
+     - Row 1, sample 7, of block (r-1, c-1)
+     - r > 0 and c > 0
+   * - L[0], L[1]
+     - Sample 7 of rows 0 and 1 of the left block, (r, c-1)
+     - c > 0
+
+A missing neighbour is substituted with mid = 512 for Y and 0 for Co and Cg:
+
+* Above missing: A[0..9] and AL are mid.
+* Above-right missing, above present: A[8] and A[9] take A[7].
+* Above-left missing, above present: AL takes A[0].
+* Left missing: L[0] and L[1] take A[0] when above is present, and mid otherwise.
+
+Prediction modes
+----------------
+
+The predictor builds ``P[y][x]`` for every mode at once from an edge array and two smoothing
+filters::
+
+    E[-3] = L[1]   E[-2] = L[0]   E[-1] = AL   E[i] = A[i] for i = 0..7
+    F(j) = (E[j-1] + 2*E[j] + E[j+1] + 2) >>> 2      j = -2..6
+    G(j) = (A[j] + 2*A[j+1] + A[j+2] + 2) >>> 2      j = 0..7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Mode
+     - Name
+     - Prediction
+   * - 0
+     - DC
+     - dc = (A[0] + ... + A[7] + 4*(L[0] + L[1]) + 8) >>> 4 for every sample
+   * - 1
+     - V
+     - P[y][x] = A[x]
+   * - 2
+     - H
+     - P[y][x] = L[y]
+   * - 3
+     - DL
+     - P[y][x] = G(x+y) for x+y <= 7, and P[1][7] = (A[8] + 3*A[9] + 2) >>> 2
+   * - 4
+     - DR
+     - P[y][x] = F(x-y-1)
+   * - 5
+     - VR
+     - P[0][x] = (E[x-1] + E[x] + 1) >>> 1, and P[1][x] = F(x-1)
+   * - 6
+     - VL
+     - P[0][x] = (A[x] + A[x+1] + 1) >>> 1, and P[1][x] = G(x)
+   * - 7
+     - GRAD
+     - P[y][x] = A[x] + L[y] - AL, clamped to the component's range
+
+``NUM_MODES`` keeps modes 0 to NUM_MODES-1 and removes the logic of the others. At the default of
+6 the block has DC and five directional modes. If you change it, the throughput stays the same, and
+the logic of stages 1 to 5 of the loop grows or shrinks with it. Every prediction lies within the component's range.
+
+The cost of a mode is its SAD over the 16 samples, the sum of ``|s[y][x] - P[y][x]|``. The mode with
+the smallest SAD is kept, and on a tie the lowest mode number wins. The residual
+``res[y][x] = s[y][x] - P[y][x]`` lies in -1023 to 1023 for Y and in -2046 to 2046 for Co and Cg.
+
+Forward transform
+-----------------
+
+The 2-point column transform is applied per column, ``lo[x] = res[0][x] + res[1][x]`` and
+``hi[x] = res[0][x] - res[1][x]``. The 8-point row transform is then applied to lo and to hi
+separately, with input x0 to x7 and output y0 to y7::
+
+    a0 = x0 + x7    a1 = x1 + x6    a2 = x2 + x5    a3 = x3 + x4
+    a4 = x0 - x7    a5 = x1 - x6    a6 = x2 - x5    a7 = x3 - x4
+    b0 = a0 + a3    b1 = a1 + a2    b2 = a0 - a3    b3 = a1 - a2
+    b4 = a5 + a6 + ((a4 >>> 1) + a4)
+    b5 = a4 - a7 - ((a6 >>> 1) + a6)
+    b6 = a4 + a7 - ((a5 >>> 1) + a5)
+    b7 = a5 - a6 + ((a7 >>> 1) + a7)
+    y0 = b0 + b1             y4 = b0 - b1
+    y2 = b2 + (b3 >>> 1)     y6 = (b2 >>> 1) - b3
+    y1 = b4 + (b7 >>> 2)     y7 = (b4 >>> 2) - b7
+    y3 = b5 + (b6 >>> 2)     y5 = b6 - (b5 >>> 2)
+
+The result is the coefficient ``C[h][k]``, where h = 0 for lo and 1 for hi, and k = 0 to 7. It fits
+17 bits signed.
+
+Quantizer
+---------
+
+Each coefficient is scaled by a multiplier that depends on the QP and the lane class, a rounding
+offset of a third of the step is added, and the sum is shifted::
+
+    cls(k) = 0 for k = 0, 4     1 for odd k     2 for k = 2, 6
+    qm = qp mod 6    qe = qp div 6    s = 15 + qe
+    MQ[qm][cls] = round(2^21 / (g[cls]^2 * DQ[qm][cls]))
+    off = floor(2^s / 3)
+    L = sign(C) * ((|C| * MQ[qm][cls(k)] + off) >> s)
+
+Here ``Qbase = [0.625, 0.6875, 0.8125, 0.875, 1.0, 1.125]`` and ``g = [4, 4.25, sqrt(10)]``. DQ is the
+dequantizer's table below. MQ is derived from the rounded DQ rather than from Qbase directly, so that the product of the two tables
+times g squared is exactly 2^21 before rounding. The quantizer and dequantizer are then reciprocal,
+and at QP 0 every decoded residual lies within 1 of the original. The tables are typed into the RTL
+as constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - qm
+     - MQ cls 0
+     - MQ cls 1
+     - MQ cls 2
+     - DQ cls 0
+     - DQ cls 1
+     - DQ cls 2
+   * - 0
+     - 13107
+     - 12901
+     - 16132
+     - 10
+     - 9
+     - 13
+   * - 1
+     - 11916
+     - 11611
+     - 14980
+     - 11
+     - 10
+     - 14
+   * - 2
+     - 10082
+     - 9675
+     - 13107
+     - 13
+     - 12
+     - 16
+   * - 3
+     - 9362
+     - 8931
+     - 11651
+     - 14
+     - 13
+     - 18
+   * - 4
+     - 8192
+     - 7740
+     - 10486
+     - 16
+     - 15
+     - 20
+   * - 5
+     - 7282
+     - 6830
+     - 9118
+     - 18
+     - 17
+     - 23
+
+The offset is computed once per component row and shared by the eight lanes. The DC position
+(h = 0, k = 0) takes an offset signal of its own, equal to the AC offset in the base revision, so that
+the first change order edits one small table.
+
+The QP range is 0 to 71. ``qp_in`` uses a QP above 71 as 71 and sets the sticky STATUS.QP_RANGE bit,
+and the record carries the QP as used. Luma levels fit 14 bits signed and chroma levels 15 bits
+signed. The reference model checks both widths over the extreme cases.
+
+Dequantizer
+-----------
+
+The dequantizer scales each level back with the table DQ of the quantizer section::
+
+    DQ[qm][cls] = round(64 * Qbase[qm] / g[cls])
+    W = (L * DQ[qm][cls(k)]) << qe
+
+W fits 20 bits signed.
+
+Inverse transform and reconstruction
+------------------------------------
+
+The 8-point row inverse runs on ``W[h][0..7]`` for h = 0 and 1, with input y0 to y7 and output
+x0 to x7, giving ``U[h][x]``::
+
+    a0 = y0 + y4             a4 = y0 - y4
+    a2 = (y2 >>> 1) - y6     a6 = y2 + (y6 >>> 1)
+    b0 = a0 + a6    b2 = a4 + a2    b4 = a4 - a2    b6 = a0 - a6
+    a1 = -y3 + y5 - y7 - (y7 >>> 1)
+    a3 =  y1 + y7 - y3 - (y3 >>> 1)
+    a5 = -y1 + y7 + y5 + (y5 >>> 1)
+    a7 =  y3 + y5 + y1 + (y1 >>> 1)
+    b1 = a1 + (a7 >>> 2)     b7 = a7 - (a1 >>> 2)
+    b3 = a3 + (a5 >>> 2)     b5 = (a3 >>> 2) - a5
+    x0 = b0 + b7    x1 = b2 + b5    x2 = b4 + b3    x3 = b6 + b1
+    x4 = b6 - b1    x5 = b4 - b3    x6 = b2 - b5    x7 = b0 - b7
+
+The column inverse and the final rounding follow::
+
+    r0[x] = U[0][x] + U[1][x]
+    r1[x] = U[0][x] - U[1][x]
+    d[y][x] = (r_y[x] + 32) >>> 6
+    rec[y][x] = clamp(P[y][x] + d[y][x], lo, hi)
+
+The limits lo and hi are 0 and 1023 for Y, and -1023 and 1023 for Co and Cg. U fits 23 bits signed
+and r fits 24 bits signed. Every one of the 48 samples of a block is reconstructed and clamped, and
+each sample has a clamp bit that is set when ``P + d`` lay outside the limits.
+
+The loop must run this inverse, butterflies and shifts included. Because of the floor shifts,
+column 7 is not a linear function of the levels, and a rounded weighted sum differs from it by
+one in some blocks (the row ``W = (33, 1, 0, 0, 0, 0, 0, 0)`` is such a case).
+
+
+Reconstruction loop
+===================
+
+A component's next block enters the predictor 16 cycles after the current one and needs the current
+block's reconstructed right column by then. The loop from the left-column register back to itself
+therefore has 16 register stages, both row skews included, with none to spare. The eight lanes take
+one row per cycle. The first row skew holds row 0 for a cycle so that the block SAD sees both rows,
+and the second holds the lo row so that the inverse transforms see both coefficient rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Stage
+     - Operation
+     - Register contents
+   * - 1
+     - Predict every mode
+     - One sample row and its predictions for every mode
+   * - 2
+     - Residual magnitude
+     - Signed residual and its magnitude for every mode
+   * - 3
+     - Row SAD
+     - Row SAD and residual row for every mode
+   * - 4
+     - Row skew
+     - Row 0 of stage 3, held for a cycle
+   * - 5
+     - Block SAD, cheapest mode
+     - Mode of the component, both residual rows of every mode (held two cycles)
+   * - 6
+     - Select residual, column transform
+     - lo row, then hi row of the chosen mode's residual (13 bits)
+   * - 7, 8
+     - 8-point row transform
+     - Butterfly sums, then the coefficient row C (17 bits)
+   * - 9, 10
+     - Quantize
+     - Products with MQ and the offset, then the level row L (15 bits)
+   * - 11, 12
+     - Dequantize
+     - Products with DQ, then the row W (20 bits)
+   * - 13
+     - Row skew
+     - lo row of stage 12, held for a cycle
+   * - 14
+     - Inverse 8-point row transform, first half
+     - Butterfly sums of both rows
+   * - 15
+     - Inverse row transform, second half, column inverse, rounding
+     - d for both rows
+   * - 16
+     - Add prediction, clamp
+     - Reconstructed rows, 16 clamp bits, left column and bottom row of the component
+
+Stages 14 to 16 are sixteen samples wide and take a whole component in one cycle. Stage 16 needs the
+chosen mode's prediction of both rows, which is held or rebuilt from the neighbours beside the
+rows. The level rows for ``coef_out`` are taken from stage 10.
+
+The grid below shows, for a block launched at cycle T, which row of which component each stage holds.
+The digits 0 and 1 are sample rows, l and h are the lo and hi coefficient rows, and a bare component
+name is both rows side by side. Primed entries belong to the next block, launched at T+16.
+
+===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Stage T+3  T+4  T+5  T+6  T+7  T+8  T+9  T+10 T+11 T+12 T+13 T+14 T+15 T+16 T+17 T+18 T+19 T+20 T+21 T+22 T+23
+===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+In    Y0   Y1   Co0  Co1  Cg0  Cg1                                                    Y0'  Y1'  Co0' Co1' Cg0'
+1          Y0   Y1   Co0  Co1  Cg0  Cg1                                                    Y0'  Y1'  Co0' Co1'
+2               Y0   Y1   Co0  Co1  Cg0  Cg1                                                    Y0'  Y1'  Co0'
+3                    Y0   Y1   Co0  Co1  Cg0  Cg1                                                    Y0'  Y1'
+4                         Y0        Co0       Cg0                                                         Y0'
+5                              Y    Y    Co   Co   Cg   Cg
+6                                   Yl   Yh   Col  Coh  Cgl  Cgh
+7                                        Yl   Yh   Col  Coh  Cgl  Cgh
+8                                             Yl   Yh   Col  Coh  Cgl  Cgh
+9                                                  Yl   Yh   Col  Coh  Cgl  Cgh
+10                                                      Yl   Yh   Col  Coh  Cgl  Cgh
+11                                                           Yl   Yh   Col  Coh  Cgl  Cgh
+12                                                                Yl   Yh   Col  Coh  Cgl  Cgh
+13                                                                     Yl        Col       Cgl
+14                                                                          Y         Co        Cg
+15                                                                               Y         Co        Cg
+16                                                                                    Y         Co        Cg
+===== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+At T+19 stage 16 holds the reconstructed Y block while Y0 of the next block is at the predictor
+input, so the predictor reads the new left column in that same cycle. Co and Cg follow two and four
+cycles later. The left column is therefore kept per component (two samples each), and it holds its
+value when slots are skipped. Launches are at least 16 cycles apart, and the loop must also work at
+any larger spacing.
+
+In slices one or two blocks wide, the block that needs a bottom row as its above or above-right row
+starts before that row has been written to ``recon_buf``. Such a row is forwarded from stage 16 to the
+predictor in the same cycle as the left column, and held there for the component's two rows. A row
+coded in the previous slot must always be forwarded, because its write comes seven cycles into the
+slot that needs it. A row coded two or
+more slots back is in ``recon_buf`` in time.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Instance
+     - Macro
+     - Organisation
+   * - ``u_line_buf.u_ram[0..3]``
+     - fakeram_256x128
+     - Two bank pairs, 512 slots of eight pixels
+   * - ``u_recon_buf.u_ram[0..3]``
+     - fakeram_256x128
+     - Even block columns in ``u_ram[0..1]``, odd in ``u_ram[2..3]``
+   * - ``u_coef_out.u_ram[0..1]``
+     - fakeram7_128x64
+     - Side by side, 128 entries of 104 bits
+
+Each macro sits in a wrapper instance named ``u_macro``. The wrapper forces the chip enable low while
+``test_mode`` is 1. Read data is valid in the cycle after the read edge and is registered beside the
+macro. A read and a write never share a cycle of one macro. The kit's behavioural model ORs write data
+into the old contents, so simulation uses the project's own models of both macros, with plain write
+behaviour, and no logic relies on the kit model's write.
+
+Line buffer
+-----------
+
+The line buffer holds exactly one 4,096-pixel line, yet it must keep the core busy across every line
+pair. The even line of pair p+1 arrives, in raster order, only after the whole odd line of pair p,
+while blocks of pair p are still being coded. Written to fixed addresses, this would leave the core
+idle for a quarter of each pair (20 cycles a block at 4,096 pixels), so slots are allocated
+dynamically.
+
+A slot holds eight pixels of one line (240 bits) in two 128-bit words at one address of a bank pair.
+Bit 8 of the slot index selects the pair (``u_ram[0..1]`` or ``u_ram[2..3]``) and bits 7 to 0 the
+address. The 16 spare bits of a slot hold the index of the slot with the next eight pixels of the
+same line. The rules are:
+
+* The even line is always stored. When a column is written, the slot for the next column of that
+  line is taken from the free map at the same time, and its index goes into the spare bits with the
+  data. The kit macro has no write mask, so a pointer cannot be patched in later without a port
+  cycle.
+* Free slots are kept in a 512-bit map with a priority encoder. A slot is returned to the map when
+  the block assembler has read it.
+* An odd-line column goes straight to the block assembler when it is the one needed next, and
+  into a free slot otherwise.
+* The first line of the next slice is treated like the even line of the next pair. It is taken while
+  the last pair of the current slice is coded, with its own captured geometry.
+
+At 4,096 pixels the buffer is exactly full when a pair starts, so the assembler must read each block
+into its output register before the core asks for it. Only the first line after a reset or an
+enable, 2,048 cycles at 4,096 pixels, is latency that the slot grid does not hide. The buffer makes
+one SRAM access a cycle, to one bank pair. A read for the block assembler goes first, and a column
+waiting to be written stays in the input segment register of ``pix_in`` until a cycle is free.
+
+Reconstruction buffer
+---------------------
+
+The reconstruction buffer keeps one bottom row per block column. A word pair holds eight samples each
+of Y (10 bits), Co (11 bits) and Cg (11 bits), 256 bits, at address c >> 1 of the bank pair for the
+column's parity. The bottom row of block (r, c) is complete at T+23 and is written at once, about
+seven cycles into the next slot, over that of block (r-1, c). A launch read takes the bank pair first,
+and a pending write waits for the next cycle without a launch.
+
+At launch the loop reads the above row (column c) and the above-right row (column c+1). They lie in
+different bank pairs, so both reads are issued at T and registered by T+2, ahead of the rows at T+3.
+The above-left sample is not read. The predictor keeps A[7] of the previous block as AL, because after
+a skipped slot the bottom row of block (r, c-1) has already overwritten the word that held it.
+
+Coefficient FIFO
+----------------
+
+The FIFO holds 128 beats of 104 bits in two 128x64 macros side by side, sharing one address and one
+single port. A block's seven writes take the port first. Reads fill the other cycles, seven a block
+in steady state, which leaves two port cycles of every 16 to drain a backlog after the entropy
+coder has stalled.
+
+
+Throughput and stalls
+=====================
+
+``block_seq`` launches a block at a slot boundary only when all of the following hold:
+
+* The next block's 16 pixels are held in the assembler's output register.
+* Its QP has been received.
+* The FIFO has room for its 7 beats and 7 beats for every block in flight (``fifo_reserved + 7 <= 128``,
+  where a launch adds 7 and every beat read out of the FIFO takes 1).
+
+Otherwise the slot is skipped. Blocks in flight continue, and the neighbour state is held. A launch
+that waited only for FIFO room would lose beats of blocks already in flight, so the reservation
+counts every block in flight.
+
+The sustained rate is one block every 16 cycles, with the input, the QP and the coefficient link
+always ready, at any width from 8 to 4,096 pixels, across line pairs and back-to-back slices.
+The testbench measures ``cycles_per_block`` from the first block of the first slice entering the
+predictor to the last block of the last slice, divided by the number of blocks less one. With
+``coef_ready`` always 1 this equals the distance between the first beats of the first and last
+blocks, divided likewise. The fill of the first even line after a reset or an enable is reported as
+latency and not counted. You will find the figure in the workload run's ``FIGURE cycles_per_block``
+line, and it must be 16.0 or less.
+
+
+Clocks, resets and test
+=======================
+
+``clk`` runs every unit except ``apb_regs``, which runs on ``pclk``. The two clocks are asynchronous.
+
+Resets
+------
+
+Each reset is synchronised on both edges by ``rst_sync`` in its own domain. It is a two-flop
+synchroniser of plain flops, and the domain's internal reset (``core_rst_n`` or ``apb_rst_n``) is taken
+from its second flop. The internal reset is asserted at the second rising edge at which the raw reset
+is sampled low, and released at the second rising edge at which it is sampled high. A raw reset must
+be held for at least 3 cycles of its clock.
+
+There are no asynchronous resets anywhere, because ASAP7 has no scan flop with a reset. Only control
+state is reset, and datapath registers have none. Each handshake output (``pix_ready``,
+``qp_ready``, ``coef_valid``, ``apb_pready``) is gated by the same synchronised reset flop that
+resets the control logic behind it. A port therefore closes in the cycle in which that logic is
+reset, never at another phase, and no flop of a running neighbour can see a transfer that the block
+did not see.
+
+What each reset does alone:
+
+* ``rst_n`` returns every core unit to idle. Blocks in flight, the line buffer, the FIFO and the QP
+  register are discarded, and so are the core's sticky status bits. ``apb_regs`` keeps its values and
+  sends its full contents again when the core's reset ends, so the core restarts with the retained
+  enable, width and height. The next pixel beat accepted is the first of a slice.
+* ``presetn`` returns the APB registers to their reset values (ENABLE 0, WIDTH 8, HEIGHT 2) and
+  drops any pending clear request. When it ends, ``apb_regs`` sends its contents to the core, which
+  then sees ENABLE at 0. A slice whose first beat was already accepted is completed, with all its
+  blocks coded and all its beats offered, and no new slice starts.
+
+Settings crossing
+-----------------
+
+``apb_regs`` keeps a shadow copy of ENABLE, WIDTH, HEIGHT and the clear bits that stays stable while
+a transfer is in flight. The copy crosses with a four-phase request and acknowledge, each synchronised
+by ``sync_2ff``. A transfer starts whenever the registers differ from what was last sent, and after
+either reset ends, so that both resets lead to a full push. BUSY, FLAG_ERR and QP_RANGE are levels in
+the core and return through one ``sync_2ff`` each. Every crossing has a ``set_max_delay`` bound with
+the hold check removed, and the written reason stands beside it in the constraints.
+
+Clock gating
+------------
+
+The ``clk_gate`` wrapper holds one ICGx1_ASAP7_75t_R, with ENA on the stage valid and SE on
+``scan_en``. Each stage bank that holds data has one gate, so idle cycles cost no clock power on the
+datapath. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the
+register tree after it.
+
+Scan
+----
+
+Scan is full. Every flop becomes an SDFH flop of the same drive, swapped by a database script after
+floorplanning because ``scan_replace`` does not work on ASAP7. The RTL leaves ``scan_in[15:0]``
+unread and ties ``scan_out[15:0]`` low, and the flow stitches 16 chains by placement:
+
+* The ``pclk`` flops are stitched on a chain of their own, and the ``clk`` flops are spread evenly
+  over the other fifteen.
+* The two stages of every synchroniser stay together, in functional order.
+* No chain ends on a first synchroniser stage, because the crossings check rejects a first stage that
+  also drives a scan input.
+
+In ``shift`` both clocks run at 10 ns, and ``scan_en`` = 1 and ``test_mode`` = 1 are held by case
+analysis. ``scan_en`` opens every clock gate, and ``test_mode`` keeps every SRAM chip enable low, so
+shift and capture neither read nor corrupt the memories. In ``func`` both pins are 0.
+
+
+Sizes and margins
+=================
+
+Die outline
+-----------
+
+The core is a 1.6:1 rectangle with its long edges north and south, sized so that macros and cells fill
+45% of it at the start. With macro area M and cell area C::
+
+    A = (M + C) / 0.45
+    W = sqrt(1.6 * A)
+    H = sqrt(A / 1.6)
+
+The ten macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 21.6) = 11,958 um2. With about 9,000 um2 of
+cells, A is some 46,600 um2, which gives about 273 x 171 um. These are the planned numbers. The
+outline is fixed from the measured synthesised area at RTL freeze, so when you change the RTL before
+then, the floorplan follows the new area.
+
+Stage budget
+------------
+
+Every stage must close at 909 ps at SS with 5% OCV and 25 ps of setup uncertainty. An SDFH flop at SS
+takes about 100 ps from clock to output with the derate, and 37 ps of setup::
+
+    909 - 25 - 100 - 37 = 747 ps
+    747 / 1.05 = 711 ps
+
+A stage thus has about 700 ps of logic and wire with RVT flops, and about 740 ps with LVT flops. The
+two-stage quantize and dequantize splits are sized to this figure. If you move logic between loop
+stages, keep every stage within it, because the loop has no spare stage to absorb a long one. Hold is
+met at FF with 8 ps of uncertainty.
+
+Port budgets
+------------
+
+A port budget is the delay outside the block, counted from the mean clock arrival at the port
+registers. The inside share of an input is the period less the budget, the uncertainty and the
+setup, and the inside share of an output is the period less the budget, the uncertainty and the
+clock-to-output time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside (ps)
+     - Inside, input to register (ps)
+     - Inside, register to output (ps)
+   * - Pixels
+     - ``clk``
+     - 365
+     - 482
+     - 419
+   * - Coefficients
+     - ``clk``
+     - 365
+     - 482
+     - 419
+   * - QP
+     - ``clk``
+     - 455
+     - 392
+     - 329
+   * - Pass-through
+     - ``clk``
+     - 500
+     - 347
+     - 284
+   * - APB
+     - ``pclk``
+     - 5,000
+     - 4,938
+     - 4,875
+
+A path from a pixel input to a pixel output without a register would keep only 909 - 2 x 365 = 179 ps
+inside, and the QP budgets leave nothing at all. Every port is therefore registered next to its pin,
+and no ready depends on a valid within the cycle. The pass-through bus keeps 500 ps outside on each
+side only because it has two register stages, one near each edge, and a whole cycle to cross the die
+between them. The test ports take 30% of the 10 ns period in ``shift``. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output drives 5 fF.
+
+SRAM timing
+-----------
+
+The kit's macro Liberty has a typical view only, so these figures are estimates and carry the 10%
+derate of such instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Liberty (ps)
+     - With 10% derate (ps)
+     - Left for logic and wire (ps)
+   * - Clock to read data, then register setup
+     - 218
+     - 240
+     - 909 - 25 - 240 - 37 = 607
+   * - Register to address, data and enables
+     - 50 setup
+     - 55
+     - 909 - 25 - 100 - 55 = 729
+
+The read data is registered beside the macro in the next stage, so that the wire to the logic starts
+from a flop. The macro inputs need 50 ps of hold, which is met at FF with hold buffers at the macro
+pins.
+
+Static IR drop
+--------------
+
+The limit is 3% of 0.7 V, which is 21 mV on each rail. The analysis assumes 2.5 mW for every
+256x128 macro (3.6 mA) and 1 mW for every 128x64 macro (1.4 mA), 22 mW for the ten.
+
+Cell count
+----------
+
+Logic is estimated at 50,000 cells. The specification's ``cells`` limit is 100,000, twice the
+estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells.
+SLVT cells are limited to 25% of the cells.
+
+
+Floorplan
+=========
+
+Two 84 um macros stacked would take 168 of the 171 um and leave no room for logic or keep-outs, so
+the eight 256x128 macros stand in one row along the south edge. Their M4 pins are all on one long
+side, so the macros are placed in R0 and MY in mirrored pairs whose pins face a shared vertical
+channel of at least 14 um. The row takes 8 x 16.72 + 4 x 14 + 20 = 210 um of the 273 um width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - South row, west
+     - Line-buffer macros ``u_line_buf.u_ram[0..3]``
+   * - South row, middle
+     - 20 um channel for the pass-through bus and its second register stage
+   * - South row, east of the middle
+     - Reconstruction macros ``u_recon_buf.u_ram[0..3]``
+   * - East edge
+     - FIFO macros ``u_coef_out.u_ram[0..1]`` stacked, pins facing west
+   * - North band, west
+     - Pixel input and APB registers, line-buffer control, colour stage
+   * - North band, middle and east
+     - Predictor and loop cluster above the reconstruction macros, coefficient packer and QP register
+       at the east edge
+   * - North edge, middle
+     - First pass-through register stage
+
+The loop cells are placed as one cluster, because its long wires are the timing risk of the design.
+The pass-through bus crosses the cluster north to south on M5 and M7, which pass over the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``pix_*``
+     - West
+     - North half
+   * - ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_*``
+     - West
+     -
+   * - ``qp_*``, ``coef_*``
+     - East
+     -
+   * - ``pt_in[271:0]``
+     - North
+     - Middle third
+   * - ``pt_out[271:0]``
+     - South
+     - Middle third
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails and straps up to M9. The sign-off feeds
+each rail at the points where the chip grid will land, not along every strap.
+
+
+One flat level
+==============
+
+The design is one flat level. The flat timing, crossings and IR drop of the sign-off run are
+therefore the design's own, and no budget is shared out between levels. The whole 21 mV per rail
+belongs to this block.
+
+
+ECO readiness
+=============
+
+The two change orders are not in the base revision, but the base is built so that each adds or moves
+at most 200 cells and leaves the clock tree, macros, pins, grid and pass-through flops untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Revision
+     - Change
+     - What the base provides
+   * - ``eco1``
+     - The chroma AC rounding offset becomes floor(2^s / 6). Luma and every DC position keep
+       floor(2^s / 3).
+     - One offset per component row with the DC position apart, and room beside the quantizer
+   * - ``eco2``
+     - A sticky CLAMP_FLAG bit 0 is set when any clamp bit of a coded block is 1. It reads at 0x014,
+       and writing 1 clears it.
+     - A clamp bit per sample, the reserved register at 0x014, and room beside the clamp stage and
+       the APB registers
+
+``eco2`` is applied to the routed database of ``eco1`` with both patches, so the delivered ECO
+revision contains both changes. Its cell count is taken against ``eco1``, and its frozen objects are
+checked against the base. New flops join existing clock leaves and scan chains under the stitching
+rules above. Each ECO revision is proved equivalent to its changed RTL and signed off at the base
+targets.
+
+
+References
+==========
+
+* FPGA Implementation of Hardware Architecture for H264/AV Codec Standards, sections II.B (4x4
+  quantisation algorithm) and II.C (prediction modes algorithm, all modes calculated in parallel).
+* H.264 Hardware Encoder in VHDL, a tour of the components (the transform loop from the core
+  transform through quantise, dequantise and inverse transform to reconstruction).
