@@ -1,0 +1,22 @@
+// 128x64 SRAM wrapper
+module sram_128x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Hold the macro disabled in test mode so that scan shift and capture never touch it.
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~test_mode),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
