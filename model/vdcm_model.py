@@ -8,7 +8,7 @@ import sys
 from fractions import Fraction
 
 QP_MAX = 71
-NUM_MODES_DEFAULT = 6
+NUM_MODES_DEFAULT = 4
 MODE_NAMES = ("DC", "V", "H", "DL", "DR", "VR", "VL", "GRAD")
 COMPONENTS = ("Y", "Co", "Cg")
 MID = (512, 0, 0)

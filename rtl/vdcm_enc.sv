@@ -1,6 +1,6 @@
 // VDC-M transform-mode encoder
 module vdcm_enc #(
-  parameter int NUM_MODES = 6
+  parameter int NUM_MODES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
