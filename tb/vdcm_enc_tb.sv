@@ -1,0 +1,997 @@
+// vdcm_enc top-level testbench
+
+`timescale 1ns/1ps
+
+module vdcm_enc_tb;
+
+  localparam int PIX_MAX = 65536;
+  localparam int BLOCK_MAX = 16384;
+  localparam int BEAT_MAX = BLOCK_MAX * 7;
+  localparam int SLICE_MAX = 64;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real NEVER = 1.0e30;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_WIDTH = 12'h004;
+  localparam logic [11:0] ADDR_HEIGHT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS_CLR = 12'h010;
+  localparam logic [11:0] ADDR_CLAMP_FLAG = 12'h014;
+  localparam logic [11:0] ADDR_ID = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h5644_0001;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_FLAG_ERR = 32'h2;
+  localparam logic [31:0] STATUS_QP_RANGE = 32'h4;
+
+  // Clocks and resets
+  real clk_period = 0.909;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic pclk_late = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // Design ports
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [59:0] pix_data = '0;
+  logic pix_sof = 1'b0;
+  logic pix_eol = 1'b0;
+  logic qp_valid = 1'b0;
+  logic qp_ready;
+  logic [6:0] qp_value = '0;
+  logic coef_valid;
+  logic coef_ready = 1'b0;
+  logic [103:0] coef_data;
+  logic [271:0] pt_in = '0;
+  logic [271:0] pt_out;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  vdcm_enc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .pix_valid   (pix_valid),
+    .pix_ready   (pix_ready),
+    .pix_data    (pix_data),
+    .pix_sof     (pix_sof),
+    .pix_eol     (pix_eol),
+    .qp_valid    (qp_valid),
+    .qp_ready    (qp_ready),
+    .qp_value    (qp_value),
+    .coef_valid  (coef_valid),
+    .coef_ready  (coef_ready),
+    .coef_data   (coef_data),
+    .pt_in       (pt_in),
+    .pt_out      (pt_out),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  string case_name;
+  int unsigned seed = 1;
+  int pix_gap_pct = 0;
+  int qp_gap_pct = 0;
+  int coef_stall_pct = 0;
+  longint cycle_limit = 100000;
+  bit finished = 1'b0;
+
+  // Case data
+  logic [67:0] pix_mem [PIX_MAX];
+  logic [8:0] qp_mem [BLOCK_MAX];
+  logic [107:0] coef_mem [BEAT_MAX];
+  int slice_count;
+  int slice_width [SLICE_MAX];
+  int slice_height [SLICE_MAX];
+  int slice_first_beat [SLICE_MAX + 1];
+  int slice_first_block [SLICE_MAX + 1];
+  real slice_go_time [SLICE_MAX];
+  int total_pix_beats;
+  int total_blocks;
+  int total_coef_beats;
+  bit case_qp_over;
+
+  // Stream state, owned by the falling-edge process
+  longint cycle = 0;
+  int pix_next = 0;
+  int pix_end = 0;
+  int qp_next = 0;
+  int qp_end = 0;
+  int coef_next = 0;
+  bit pix_fire = 1'b0;
+  bit qp_fire = 1'b0;
+  bit coef_hold = 1'b0;
+  bit coef_pending = 1'b0;
+  logic [103:0] coef_pending_data;
+  longint first_block_cycle;
+  longint last_block_cycle;
+  longint geometry_hold_cycles = 0;
+  int pix_stall_run = 0;
+  int pix_accepted = 0;
+  longint stream_start_cycle = 0;
+
+  // Timed reset changes, placed by an offset after the next rising edge
+  longint now_ps = 0;
+  longint rst_offset_ps = 0;
+  longint rst_due_ps = -1;
+  logic rst_due_value;
+  longint presetn_offset_ps = 0;
+  longint presetn_due_ps = -1;
+  logic presetn_due_value;
+
+  // Reset windows
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_in_reset = 1'b0;
+  bit core_reset_seen = 1'b0;
+  bit core_rewound = 1'b0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_in_reset = 1'b0;
+
+  // APB bookkeeping
+  real apb_last_end = 0.0;
+  logic [31:0] programmed_ctrl = 32'h0;
+  logic [31:0] programmed_width = 32'd8;
+  logic [31:0] programmed_height = 32'd2;
+
+  // Pass-through history
+  logic [271:0] pt_history [4];
+  int pt_cycles = 0;
+
+  // Stop with a reason
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (time %0t, cycle %0d)", reason, $time, cycle);
+      $finish;
+    end
+  endtask
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic logic [271:0] random_bus();
+    logic [271:0] value;
+    for (int i = 0; i < 9; i++) value[32 * i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic longint random_phase_ps();
+    int period_ps = int'(clk_period * 1000.0);
+    return longint'($urandom_range(period_ps - 20, 20));
+  endfunction
+
+  // Name a record bit
+  function automatic string field_of_bit(input int bit_index);
+    if (bit_index < 7) return "qp";
+    if (bit_index < 10) return "mode Y";
+    if (bit_index < 13) return "mode Co";
+    if (bit_index < 16) return "mode Cg";
+    if (bit_index == 16) return "first-block flag";
+    if (bit_index == 17) return "last-block flag";
+    if (bit_index < 24) return "reserved bits";
+    if (bit_index < 248) return $sformatf("Y level %0d", (bit_index - 24) / 14);
+    if (bit_index < 488) return $sformatf("Co level %0d", (bit_index - 248) / 15);
+    return $sformatf("Cg level %0d", (bit_index - 488) / 15);
+  endfunction
+
+  function automatic string block_place(input int block);
+    int slice = 0;
+    int offset, cols;
+    while (slice + 1 < slice_count && block >= slice_first_block[slice + 1]) slice++;
+    offset = block - slice_first_block[slice];
+    cols = slice_width[slice] / 8;
+    return $sformatf("slice %0d row %0d col %0d", slice, offset / cols, offset % cols);
+  endfunction
+
+  // Case loading
+
+  task automatic read_slices(input string path);
+    int fd, width, height;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("cannot open %s", path));
+    slice_count = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line.getc(0) == "#" || line.getc(0) == "/" || line.getc(0) == "\n") continue;
+      if ($sscanf(line, "%d %d", width, height) != 2) fail($sformatf("unparsed line in %s: %s", path, line));
+      if (slice_count == SLICE_MAX) fail($sformatf("more than %0d slices in %s", SLICE_MAX, path));
+      if (width < 8 || width > 4096 || width % 8 != 0 || height < 2 || height > 4096 || height % 2 != 0)
+        fail($sformatf("illegal slice %0dx%0d in %s", width, height, path));
+      slice_width[slice_count] = width;
+      slice_height[slice_count] = height;
+      slice_count++;
+    end
+    $fclose(fd);
+    if (slice_count == 0) fail($sformatf("no slices in %s", path));
+  endtask
+
+  task automatic read_meta_blocks(input string path, output int blocks);
+    int fd, value;
+    string line, key;
+    blocks = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("cannot open %s", path));
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() == 0 || line.getc(0) == "#") continue;
+      if ($sscanf(line, "%s = %d", key, value) == 2 && key == "blocks") blocks = value;
+    end
+    $fclose(fd);
+    if (blocks < 0) fail($sformatf("no blocks entry in %s", path));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    int meta_blocks;
+
+    // Sum up the geometry
+    read_slices({folder, "slices.txt"});
+    total_pix_beats = 0;
+    total_blocks = 0;
+    for (int k = 0; k < slice_count; k++) begin
+      slice_first_beat[k] = total_pix_beats;
+      slice_first_block[k] = total_blocks;
+      total_pix_beats += slice_width[k] * slice_height[k] / 2;
+      total_blocks += (slice_width[k] / 8) * (slice_height[k] / 2);
+    end
+    slice_first_beat[slice_count] = total_pix_beats;
+    slice_first_block[slice_count] = total_blocks;
+    total_coef_beats = total_blocks * 7;
+    if (total_pix_beats >= PIX_MAX || total_blocks >= BLOCK_MAX)
+      fail($sformatf("case %s is larger than the bench arrays", name));
+    read_meta_blocks({folder, "meta.txt"}, meta_blocks);
+    if (meta_blocks != total_blocks)
+      fail($sformatf("case %s: meta.txt gives %0d blocks, slices.txt %0d", name, meta_blocks, total_blocks));
+
+    // Load the vectors over all-ones markers that show where they end
+    for (int i = 0; i <= total_pix_beats; i++) pix_mem[i] = '1;
+    for (int i = 0; i <= total_blocks; i++) qp_mem[i] = '1;
+    for (int i = 0; i <= total_coef_beats; i++) coef_mem[i] = '1;
+    $readmemh({folder, "pix.hex"}, pix_mem);
+    $readmemh({folder, "qp.hex"}, qp_mem);
+    $readmemh({folder, "coef.hex"}, coef_mem);
+
+    // Check lengths and fields
+    if (pix_mem[total_pix_beats - 1][67:65] != 0 || pix_mem[total_pix_beats] != '1)
+      fail($sformatf("case %s: pix.hex does not hold %0d beats", name, total_pix_beats));
+    if (qp_mem[total_blocks - 1][8] != 0 || qp_mem[total_blocks] != '1)
+      fail($sformatf("case %s: qp.hex does not hold %0d entries", name, total_blocks));
+    if (coef_mem[total_coef_beats - 1][107:104] != 0 || coef_mem[total_coef_beats] != '1)
+      fail($sformatf("case %s: coef.hex does not hold %0d beats", name, total_coef_beats));
+    case_qp_over = 1'b0;
+    for (int i = 0; i < total_pix_beats; i++)
+      if (pix_mem[i][67:65] != 0 || pix_mem[i][63:61] != 0)
+        fail($sformatf("case %s: bad flag digits in pix.hex beat %0d", name, i));
+    for (int i = 0; i < total_blocks; i++) begin
+      if (qp_mem[i] > 127) fail($sformatf("case %s: qp.hex entry %0d above 127", name, i));
+      if (qp_mem[i] > 71) case_qp_over = 1'b1;
+    end
+
+    $display("case %s: %0d slice(s), %0d pixel beats, %0d blocks, %0d coefficient beats", name, slice_count,
+             total_pix_beats, total_blocks, total_coef_beats);
+    if (case_qp_over) $display("case %s holds raw QPs above 71", name);
+  endtask
+
+  // Generate clocks and reset edges from one process
+  // Every timed change comes from this process alone, because Verilator was seen to lose a clk edge for the
+  // waiting processes when another delay ended at the same instant.
+  initial begin
+    longint period_ps, high_ps, clk_next, pclk_next, late_next, next;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if (clk_period < 0.1) clk_period = 0.909;
+    period_ps = longint'(clk_period * 1000.0);
+    high_ps = period_ps / 2;
+    clk_next = period_ps - high_ps;
+    pclk_next = longint'(PCLK_PERIOD * 500.0);
+    late_next = pclk_next + 1000;
+    forever begin
+      next = clk_next < pclk_next ? clk_next : pclk_next;
+      if (late_next < next) next = late_next;
+      if (rst_due_ps > now_ps && rst_due_ps < next) next = rst_due_ps;
+      if (presetn_due_ps > now_ps && presetn_due_ps < next) next = presetn_due_ps;
+      #(real'(next - now_ps) / 1000.0);
+      now_ps = next;
+
+      // Apply reset changes first, then clock edges
+      if (rst_due_ps == now_ps) rst_n = rst_due_value;
+      if (presetn_due_ps == now_ps) presetn = presetn_due_value;
+      if (pclk_next == now_ps) begin
+        pclk = ~pclk;
+        pclk_next += longint'(PCLK_PERIOD * 500.0);
+        if (pclk && presetn_offset_ps > 0) begin
+          presetn_due_ps = now_ps + presetn_offset_ps;
+          presetn_offset_ps = 0;
+        end
+      end
+      if (late_next == now_ps) begin
+        pclk_late = ~pclk_late;
+        late_next += longint'(PCLK_PERIOD * 500.0);
+      end
+      if (clk_next == now_ps) begin
+        clk = ~clk;
+        clk_next += clk ? high_ps : period_ps - high_ps;
+        if (clk && rst_offset_ps > 0) begin
+          rst_due_ps = now_ps + rst_offset_ps;
+          rst_offset_ps = 0;
+        end
+      end
+    end
+  end
+
+  // Track the reset windows and the watchdog
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_high_edges = 0;
+      if (core_low_edges < 2) core_low_edges++;
+      if (core_low_edges == 2) begin
+        core_in_reset = 1'b1;
+        core_reset_seen = 1'b1;
+      end
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 2) core_high_edges++;
+      if (core_high_edges == 2) core_in_reset = 1'b0;
+    end
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: %0d cycles, %0d of %0d pixel beats, %0d of %0d QPs, %0d of %0d coefficient beats",
+                     cycle_limit, pix_next, total_pix_beats, qp_next, total_blocks, coef_next, total_coef_beats));
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_high_edges = 0;
+      if (apb_low_edges < 2) apb_low_edges++;
+      if (apb_low_edges == 2) apb_in_reset = 1'b1;
+    end else begin
+      apb_low_edges = 0;
+      if (apb_high_edges < 2) apb_high_edges++;
+      if (apb_high_edges == 2) apb_in_reset = 1'b0;
+    end
+  end
+
+  always @(negedge pclk)
+    if (apb_in_reset && apb_pready) fail("apb_pready high while the APB domain is in reset");
+
+  function automatic int slice_starting_at(input int beat);
+    for (int k = 1; k < slice_count; k++)
+      if (slice_first_beat[k] == beat) return k;
+    return 0;
+  endfunction
+
+  // Compare one coefficient beat
+  task automatic take_beat();
+    logic [103:0] expected;
+    int block, beat, first_bit;
+    if (coef_next >= total_coef_beats)
+      fail($sformatf("unexpected coefficient beat %0d after the last one (data %026h)", coef_next, coef_data));
+    expected = coef_mem[coef_next][103:0];
+    block = coef_next / 7;
+    beat = coef_next % 7;
+    if (coef_data !== expected) begin
+      first_bit = 0;
+      while (first_bit < 103 && coef_data[first_bit] === expected[first_bit]) first_bit++;
+      fail($sformatf("coefficient beat %0d (block %0d, %s, beat %0d): expected %026h got %026h, first difference in %s",
+                     coef_next, block, block_place(block), beat, expected, coef_data,
+                     field_of_bit(104 * beat + first_bit)));
+    end
+    if (beat == 0) begin
+      if (block == 0) first_block_cycle = cycle + 1;
+      last_block_cycle = cycle + 1;
+      if ((block + 1) % 500 == 0)
+        $display("block %0d of %0d compared at cycle %0d", block + 1, total_blocks, cycle + 1);
+    end
+    coef_next++;
+  endtask
+
+  // Drive and monitor the streams on the falling clk edge
+  always @(negedge clk) begin
+    int slice;
+
+    // Check ports closed in core reset
+    if (core_in_reset && (pix_ready || qp_ready || coef_valid))
+      fail($sformatf("core in reset but pix_ready=%b qp_ready=%b coef_valid=%b", pix_ready, qp_ready, coef_valid));
+
+    // Check the pass-through delay
+    if (pt_cycles >= 4 && pt_out !== pt_history[1]) begin
+      int depth = 0;
+      while (depth < 4 && pt_out !== pt_history[depth]) depth++;
+      fail($sformatf("pt_out %h is not pt_in of two cycles before (%h)%s", pt_out, pt_history[1],
+                     depth < 4 ? $sformatf(" but of %0d cycles before", depth + 1) : ""));
+    end
+    for (int i = 3; i > 0; i--) pt_history[i] = pt_history[i - 1];
+    pt_in = random_bus();
+    pt_history[0] = pt_in;
+    if (pt_cycles < 4) pt_cycles++;
+    scan_in = 16'($urandom);
+
+    // Count transfers of the last rising edge
+    if (pix_fire) begin
+      if (pix_next == 0) stream_start_cycle = cycle;
+      pix_next++;
+      pix_accepted++;
+      pix_valid = 1'b0;
+    end
+    if (qp_fire) begin
+      qp_next++;
+      qp_valid = 1'b0;
+    end
+
+    // Rewind the input streams while rst_n is low
+    if (!rst_n) begin
+      pix_valid = 1'b0;
+      qp_valid = 1'b0;
+      pix_next = 0;
+      qp_next = 0;
+    end
+
+    // Offer pixel beats
+    if (rst_n && !pix_valid && pix_next < pix_end) begin
+      slice = slice_starting_at(pix_next);
+      if (slice > 0 && $realtime < slice_go_time[slice]) geometry_hold_cycles++;
+      else if (!chance(pix_gap_pct)) begin
+        pix_valid = 1'b1;
+        pix_sof = pix_mem[pix_next][64];
+        pix_eol = pix_mem[pix_next][60];
+        pix_data = pix_mem[pix_next][59:0];
+      end
+    end
+    if (!pix_valid) begin
+      pix_sof = 1'($urandom);
+      pix_eol = 1'($urandom);
+      pix_data = 60'({$urandom, $urandom});
+    end
+    pix_fire = pix_valid && pix_ready;
+    pix_stall_run = (pix_valid && !pix_ready) ? pix_stall_run + 1 : 0;
+
+    // Offer QPs
+    if (rst_n && !qp_valid && qp_next < qp_end && !chance(qp_gap_pct)) begin
+      qp_valid = 1'b1;
+      qp_value = qp_mem[qp_next][6:0];
+    end
+    if (!qp_valid) qp_value = 7'($urandom);
+    qp_fire = qp_valid && qp_ready;
+
+    // Restart the expected beats when the core reset takes effect
+    if (core_in_reset && !core_rewound) begin
+      core_rewound = 1'b1;
+      coef_next = 0;
+      coef_pending = 1'b0;
+    end
+    if (!core_in_reset) core_rewound = 1'b0;
+
+    // Check that an offered beat is held
+    if (coef_pending && !core_in_reset && (!coef_valid || coef_data !== coef_pending_data))
+      fail($sformatf("coefficient beat %0d withdrawn or changed before it was taken", coef_next));
+
+    // Take coefficient beats
+    coef_ready = core_reset_seen && !coef_hold && !chance(coef_stall_pct);
+    if (core_reset_seen && !core_in_reset && coef_valid && coef_ready) begin
+      coef_pending = 1'b0;
+      take_beat();
+    end else begin
+      coef_pending = core_reset_seen && !core_in_reset && coef_valid;
+      coef_pending_data = coef_data;
+    end
+  end
+
+  // Make one APB transfer, driven 1 ns after the pclk edges
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits = 0;
+    @(posedge pclk);
+    @(posedge pclk_late);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : $urandom;
+    @(posedge pclk_late);
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 8) fail($sformatf("APB access to 0x%03h not completed after %0d cycles", address, waits));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    apb_last_end = $realtime;
+    @(posedge pclk_late);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+    if (waits != 0) fail($sformatf("APB access to 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1'b1, address, data, rdata, slverr);
+    if (slverr) fail($sformatf("APB write of %08h to 0x%03h answered with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, address, 32'h0, data, slverr);
+    if (slverr) fail($sformatf("APB read of 0x%03h answered with pslverr", address));
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s: 0x%03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(write, address, data, rdata, slverr);
+    if (!slverr) fail($sformatf("APB %s of 0x%03h not answered with pslverr", write ? "write" : "read", address));
+  endtask
+
+  // Poll STATUS until the masked bits match
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    for (int tries = 0; tries < 40; tries++) begin
+      apb_read(ADDR_STATUS, data);
+      if ((data & mask) == value) return;
+    end
+    fail($sformatf("%s: STATUS reads %08h, expected %08h under mask %08h", what, data, value, mask));
+  endtask
+
+  task automatic program_slice(input int slice);
+    apb_write(ADDR_WIDTH, slice_width[slice]);
+    apb_write(ADDR_HEIGHT, slice_height[slice]);
+    programmed_width = slice_width[slice];
+    programmed_height = slice_height[slice];
+  endtask
+
+  task automatic set_enable(input bit enable);
+    apb_write(ADDR_CTRL, {31'h0, enable});
+    programmed_ctrl = {31'h0, enable};
+  endtask
+
+  task automatic check_settings_kept(input string what);
+    apb_check(ADDR_CTRL, programmed_ctrl, what);
+    apb_check(ADDR_WIDTH, programmed_width, what);
+    apb_check(ADDR_HEIGHT, programmed_height, what);
+  endtask
+
+  // Program each later slice once the one before it has started
+  task automatic program_later_slices();
+    for (int k = 1; k < slice_count; k++) begin
+      if (slice_width[k] == slice_width[k - 1] && slice_height[k] == slice_height[k - 1]) continue;
+      wait (pix_next > slice_first_beat[k - 1]);
+      if (slice_width[k] != slice_width[k - 1]) apb_write(ADDR_WIDTH, slice_width[k]);
+      if (slice_height[k] != slice_height[k - 1]) apb_write(ADDR_HEIGHT, slice_height[k]);
+      programmed_width = slice_width[k];
+      programmed_height = slice_height[k];
+
+      // Hold the slice back for the crossing bound of 4 pclk plus 4 clk
+      slice_go_time[k] = apb_last_end + 4.0 * PCLK_PERIOD + 4.0 * clk_period;
+    end
+  endtask
+
+  // Start the case from its first beat
+  task automatic start_stream(input bit program_geometry);
+    @(posedge clk);
+    for (int k = 1; k < slice_count; k++)
+      slice_go_time[k] = (slice_width[k] == slice_width[k - 1] && slice_height[k] == slice_height[k - 1]) ? 0.0 : NEVER;
+    pix_next = 0;
+    qp_next = 0;
+    coef_next = 0;
+    pix_end = total_pix_beats;
+    qp_end = total_blocks;
+    if (program_geometry) fork program_later_slices(); join_none
+  endtask
+
+  task automatic wait_stream_done(input string what);
+    wait (coef_next == total_coef_beats);
+    if (pix_next != total_pix_beats || qp_next != total_blocks)
+      fail($sformatf("%s: all beats out but only %0d of %0d pixel beats and %0d of %0d QPs taken",
+                     what, pix_next, total_pix_beats, qp_next, total_blocks));
+
+    // Stay a while to catch extra beats
+    repeat (100) @(posedge clk);
+    $display("%s: %0d blocks compared at cycle %0d", what, total_blocks, cycle);
+  endtask
+
+  task automatic check_status_idle(input logic [31:0] expected_flags, input string what);
+    wait_status(STATUS_BUSY, 32'h0, {what, ", BUSY"});
+    apb_check(ADDR_STATUS, expected_flags, {what, ", STATUS"});
+  endtask
+
+  function automatic logic [31:0] case_flags();
+    return case_qp_over ? STATUS_QP_RANGE : 32'h0;
+  endfunction
+
+  task automatic report_rate(input string figure);
+    real rate;
+    if (total_blocks < 2) fail("rate needs at least two blocks");
+    rate = real'(last_block_cycle - first_block_cycle) / real'(total_blocks - 1);
+    $display("first block at cycle %0d, last block at cycle %0d, %0d cycles of geometry hold",
+             first_block_cycle, last_block_cycle, geometry_hold_cycles);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (rate > 16.0) fail($sformatf("%s %0.3f is above 16.0", figure, rate));
+  endtask
+
+  // Reset pulses at a random phase
+  task automatic change_rst_n(input logic value);
+    @(negedge clk);
+    rst_due_value = value;
+    rst_offset_ps = random_phase_ps();
+    wait (rst_n == value);
+  endtask
+
+  task automatic change_presetn(input logic value);
+    @(negedge pclk);
+    presetn_due_value = value;
+    presetn_offset_ps = longint'($urandom_range(9500, 500));
+    wait (presetn == value);
+  endtask
+
+  task automatic pulse_core_reset();
+    int length = $urandom_range(8, 3);
+    change_rst_n(1'b0);
+    repeat (length) @(posedge clk);
+    change_rst_n(1'b1);
+    wait (!core_in_reset);
+  endtask
+
+  task automatic pulse_apb_reset();
+    int length = $urandom_range(6, 3);
+    change_presetn(1'b0);
+    repeat (length) @(posedge pclk);
+    change_presetn(1'b1);
+
+    // Return at the first sampling edge, so the next access falls in the first cycle out of reset
+    @(posedge pclk);
+  endtask
+
+  // Runs
+
+  task automatic run_stream(input string what);
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b1);
+    wait_stream_done(what);
+  endtask
+
+  task automatic run_workload();
+    run_stream("workload");
+    check_status_idle(case_flags(), "workload end");
+    report_rate("cycles_per_block");
+  endtask
+
+  task automatic run_narrow();
+    run_stream("narrow");
+    check_status_idle(case_flags(), "narrow end");
+    report_rate("narrow_cycles_per_block");
+  endtask
+
+  task automatic run_stalls();
+    longint hold_start;
+    int accepted_before, stall_seen;
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b1);
+
+    // Hold coef_ready low three times, each until the pixel input has been back-pressured for 400 cycles
+    for (int hold = 0; hold < 3; hold++) begin
+      wait (coef_next >= 21 + hold * total_coef_beats / 3);
+      @(posedge clk);
+      coef_hold = 1'b1;
+      pix_gap_pct = 0;
+      hold_start = cycle;
+      accepted_before = pix_accepted;
+      stall_seen = 0;
+      while (cycle - hold_start < 8000 && pix_next < pix_end) begin
+        @(posedge clk);
+        if (pix_stall_run >= 400) begin
+          stall_seen = 1;
+          break;
+        end
+      end
+      if (!stall_seen && hold == 0) fail("coef_ready held low but the pixel input was never back-pressured");
+      $display("coef_ready held low for %0d cycles, %0d pixel beats taken meanwhile, input %s",
+               cycle - hold_start, pix_accepted - accepted_before, stall_seen ? "stalled" : "ended");
+      coef_hold = 1'b0;
+      pix_gap_pct = 20;
+    end
+
+    wait_stream_done("stalls");
+    check_status_idle(case_flags(), "stalls end");
+  endtask
+
+  task automatic run_edges();
+    run_stream("edges");
+    if (!case_qp_over) fail("edges case holds no raw QP above 71");
+    check_status_idle(STATUS_QP_RANGE, "edges end");
+
+    // Clear FLAG_ERR alone, which must leave QP_RANGE set
+    apb_write(ADDR_STATUS_CLR, STATUS_FLAG_ERR);
+    repeat (30) @(posedge pclk);
+    apb_check(ADDR_STATUS, STATUS_QP_RANGE, "STATUS after clearing FLAG_ERR alone");
+
+    apb_write(ADDR_STATUS_CLR, STATUS_QP_RANGE);
+    wait_status(STATUS_QP_RANGE | STATUS_FLAG_ERR, 32'h0, "QP_RANGE after STATUS_CLR");
+    $display("QP_RANGE read set and cleared");
+  endtask
+
+  task automatic run_clamp_row0();
+    run_stream("clamp_row0");
+    apb_check(ADDR_CLAMP_FLAG, 32'h0, "CLAMP_FLAG after clamping");
+    check_status_idle(case_flags(), "clamp_row0 end");
+  endtask
+
+  task automatic run_simple(input string what);
+    run_stream(what);
+    check_status_idle(case_flags(), {what, " end"});
+  endtask
+
+  task automatic run_random();
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b1);
+
+    // Withhold QPs, then release three, to see that no block is coded ahead of its QP
+    qp_end = 0;
+    repeat (400) @(posedge clk);
+    if (coef_next != 0 || coef_valid) fail("a block was coded before any QP was sent");
+    qp_end = 3;
+    repeat (600) @(posedge clk);
+    if (coef_next != 21 || coef_valid)
+      fail($sformatf("%0d coefficient beats out with only three QPs sent, expected 21", coef_next));
+    $display("blocks waited for their QPs");
+    qp_end = total_blocks;
+
+    wait_stream_done("random");
+    check_status_idle(case_flags(), "random end");
+  endtask
+
+  task automatic run_reset_core();
+    int passes = $urandom_range(8, 6);
+    for (int k = 1; k < slice_count; k++)
+      if (slice_width[k] != slice_width[0] || slice_height[k] != slice_height[0])
+        fail("reset case needs one geometry for all its slices");
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b0);
+    for (int pass = 0; pass < passes; pass++) begin
+      int delay = $urandom_range(total_blocks * 16 + 40, 8);
+      wait (pix_next > 0);
+      while (cycle < stream_start_cycle + delay) @(posedge clk);
+      $display("core reset %0d of %0d, %0d cycles after the first beat, %0d coefficient beats compared", pass + 1,
+               passes, cycle - stream_start_cycle, coef_next);
+      pulse_core_reset();
+      check_settings_kept("settings after core reset");
+    end
+    wait_stream_done("reset_core");
+    check_status_idle(case_flags(), "reset_core end");
+  endtask
+
+  task automatic run_reset_apb();
+    int nominal = total_blocks * 16 + slice_width[0] * 2;
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b0);
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass < 2) begin
+        int delay;
+        wait (pix_next > 0);
+        delay = $urandom_range(nominal / 2, 4);
+        repeat (delay) @(posedge clk);
+        $display("APB reset %0d after %0d cycles, %0d coefficient beats compared", pass + 1, delay, coef_next);
+        pulse_apb_reset();
+
+        // Read at once, then the reset values
+        apb_check(ADDR_ID, ID_VALUE, "ID in the first cycle after APB reset");
+        programmed_ctrl = 0;
+        programmed_width = 8;
+        programmed_height = 2;
+        check_settings_kept("reset values after APB reset");
+        apb_check(ADDR_CLAMP_FLAG, 32'h0, "CLAMP_FLAG after APB reset");
+
+        // Finish the slice in progress
+        wait_stream_done($sformatf("slice across APB reset %0d", pass + 1));
+        repeat (10) @(posedge pclk);
+
+        // Offer the next slice while disabled
+        start_stream(1'b0);
+        repeat (400) @(posedge clk);
+        if (pix_next != 0) fail("a slice started after APB reset before software enabled it");
+        program_slice(0);
+        set_enable(1'b1);
+      end else begin
+        wait_stream_done("slice after re-enable");
+      end
+    end
+    check_status_idle(case_flags(), "reset_apb end");
+  endtask
+
+  task automatic run_apb();
+    int width_in [8] = '{0, 5, 13, 17, 4095, 4097, 32'h1fff, 32'hffff_e010};
+    int width_out [8] = '{8, 8, 8, 16, 4088, 4096, 4096, 16};
+    int height_in [8] = '{0, 1, 3, 7, 4096, 5000, 32'h2002, 32'h8000_0fff};
+    int height_out [8] = '{2, 2, 2, 6, 4096, 4096, 2, 4094};
+    logic [11:0] unmapped [7] = '{12'h01c, 12'h020, 12'h100, 12'hffc, 12'h001, 12'h006, 12'h013};
+
+    // Reset values
+    apb_check(ADDR_CTRL, 32'h0, "CTRL reset value");
+    apb_check(ADDR_WIDTH, 32'd8, "WIDTH reset value");
+    apb_check(ADDR_HEIGHT, 32'd2, "HEIGHT reset value");
+    apb_check(ADDR_STATUS, 32'h0, "STATUS reset value");
+    apb_check(ADDR_CLAMP_FLAG, 32'h0, "CLAMP_FLAG reset value");
+    apb_check(ADDR_ID, ID_VALUE, "ID");
+    $display("reset values read");
+
+    // Write and read back
+    apb_write(ADDR_CTRL, 32'hffff_ffff);
+    apb_check(ADDR_CTRL, 32'h1, "CTRL after writing all ones");
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL after writing zero");
+    for (int i = 0; i < 8; i++) begin
+      apb_write(ADDR_WIDTH, width_in[i]);
+      apb_check(ADDR_WIDTH, width_out[i], $sformatf("WIDTH after writing %08h", width_in[i]));
+      apb_write(ADDR_HEIGHT, height_in[i]);
+      apb_check(ADDR_HEIGHT, height_out[i], $sformatf("HEIGHT after writing %08h", height_in[i]));
+    end
+    $display("WIDTH and HEIGHT clamping read back");
+
+    // Errors change nothing
+    for (int i = 0; i < 7; i++) begin
+      apb_expect_error(1'b0, unmapped[i], 32'h0);
+      apb_expect_error(1'b1, unmapped[i], 32'hffff_ffff);
+    end
+    apb_expect_error(1'b1, ADDR_STATUS, 32'hffff_ffff);
+    apb_expect_error(1'b1, ADDR_ID, 32'h0);
+    apb_write(ADDR_CLAMP_FLAG, 32'hffff_ffff);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL after rejected writes");
+    apb_check(ADDR_WIDTH, 32'd16, "WIDTH after rejected writes");
+    apb_check(ADDR_HEIGHT, 32'd4094, "HEIGHT after rejected writes");
+    apb_check(ADDR_STATUS, 32'h0, "STATUS after rejected writes");
+    apb_check(ADDR_CLAMP_FLAG, 32'h0, "CLAMP_FLAG after a write");
+    apb_check(ADDR_ID, ID_VALUE, "ID after a write");
+    $display("pslverr answers checked");
+
+    // Write decoy geometry first, so the final values arrive while earlier ones are still crossing
+    apb_write(ADDR_WIDTH, slice_width[0] + 8);
+    apb_write(ADDR_HEIGHT, slice_height[0] + 2);
+    apb_write(ADDR_WIDTH, 32'd8);
+    program_slice(0);
+
+    // Offer the slice while disabled
+    start_stream(1'b0);
+    repeat (400) @(posedge clk);
+    if (pix_next != 0) fail("a slice started with CTRL.ENABLE at 0");
+
+    // Code the slice with a stalled output, check BUSY, then disable mid-slice
+    coef_hold = 1'b1;
+    set_enable(1'b1);
+    wait_status(STATUS_BUSY, STATUS_BUSY, "BUSY during the slice");
+    set_enable(1'b0);
+    wait (pix_next == pix_end);
+    wait_status(STATUS_FLAG_ERR, STATUS_FLAG_ERR, "FLAG_ERR after misplaced flags");
+    coef_hold = 1'b0;
+    wait_stream_done("apb");
+    $display("BUSY and FLAG_ERR read set");
+
+    // Clear each sticky flag alone
+    check_status_idle(STATUS_FLAG_ERR | case_flags(), "apb end");
+    apb_write(ADDR_STATUS_CLR, STATUS_QP_RANGE);
+    repeat (30) @(posedge pclk);
+    apb_check(ADDR_STATUS, STATUS_FLAG_ERR, "STATUS after clearing QP_RANGE alone");
+    apb_write(ADDR_STATUS_CLR, STATUS_FLAG_ERR);
+    wait_status(STATUS_FLAG_ERR, 32'h0, "FLAG_ERR after STATUS_CLR");
+    apb_check(ADDR_STATUS, 32'h0, "STATUS after STATUS_CLR");
+    $display("FLAG_ERR cleared");
+  endtask
+
+  // Misplace three flags of the first line
+  task automatic misplace_flags();
+    int line_beats = slice_width[0] / 2;
+    pix_mem[1][64] = 1'b1;
+    pix_mem[2][60] = 1'b1;
+    pix_mem[line_beats - 1][60] = 1'b0;
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    case (test_name)
+      "workload", "narrow", "edges", "inverse", "clamp_row0", "geometry": case_name = test_name;
+      "stalls": begin
+        case_name = "stalls";
+        pix_gap_pct = 20;
+        qp_gap_pct = 30;
+        coef_stall_pct = 30;
+      end
+      "random": begin
+        case_name = "random";
+        pix_gap_pct = 5;
+        qp_gap_pct = 5;
+        coef_stall_pct = 5;
+      end
+      "reset_core": begin
+        case_name = "reset";
+        pix_gap_pct = 10;
+        coef_stall_pct = 10;
+      end
+      "reset_apb", "apb": begin
+        case_name = "apb";
+        pix_gap_pct = 10;
+        coef_stall_pct = 10;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    load_case(case_name);
+    if (test_name == "apb") misplace_flags();
+    cycle_limit = longint'(total_blocks) * 16 * 6 + 40000;
+
+    // Reset both domains
+    repeat (4) @(posedge pclk);
+    change_presetn(1'b1);
+    change_rst_n(1'b1);
+    wait (!core_in_reset && core_reset_seen);
+    repeat (2) @(posedge pclk);
+    $display("out of reset at cycle %0d", cycle);
+
+    case (test_name)
+      "workload": run_workload();
+      "narrow": run_narrow();
+      "stalls": run_stalls();
+      "edges": run_edges();
+      "clamp_row0": run_clamp_row0();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "apb": run_apb();
+      "random": run_random();
+      default: run_simple(test_name);
+    endcase
+
+    if (!finished) begin
+      finished = 1'b1;
+      $display("run %s done at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
