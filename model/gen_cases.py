@@ -286,7 +286,8 @@ def case_small(out_dir, case, seed, slices):
 
 def case_random(out_dir):
     rng = random.Random(1008)
-    slices = [(256, 16), (128, 16)]
+    # Widths of 65, 129 and 257 blocks set the line buffer's column-count bits 6 to 8, which no other case reaches
+    slices = [(256, 16), (128, 16), (520, 2), (1032, 2), (2056, 2)]
     frames = [scene(w, h, rng, RANDOM, 4, 40) for w, h in slices]
     qps = [rng.randint(0, vm.QP_MAX) for w, h in slices for _ in range(w * h // 16)]
     write_case(out_dir, "random", slices, frames, qps)
