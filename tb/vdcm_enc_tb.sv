@@ -701,9 +701,17 @@ module vdcm_enc_tb;
     report_rate("narrow_cycles_per_block");
   endtask
 
+  // Over 100 slots a full FIFO must drain at 9 beats a slot while blocks add 7, so 780 beats rule out a port
+  // that only keeps pace with the blocks.
+  localparam int DRAIN_CYCLES = 1600;
+  localparam int DRAIN_MIN_BEATS = 780;
+
   task automatic run_stalls();
     longint hold_start;
+    longint drain_start;
     int accepted_before, stall_seen;
+    int drain_beats;
+    int coef_stall;
     program_slice(0);
     set_enable(1'b1);
     start_stream(1'b1);
@@ -728,6 +736,20 @@ module vdcm_enc_tb;
       $display("coef_ready held low for %0d cycles, %0d pixel beats taken meanwhile, input %s",
                cycle - hold_start, pix_accepted - accepted_before, stall_seen ? "stalled" : "ended");
       coef_hold = 1'b0;
+
+      // Drain the full FIFO with coef_ready high: the port must carry more than the 7 beats a slot that blocks add
+      if (hold == 0) begin
+        drain_start = cycle;
+        drain_beats = coef_next;
+        coef_stall = coef_stall_pct;
+        coef_stall_pct = 0;
+        repeat (DRAIN_CYCLES) @(posedge clk);
+        drain_beats = coef_next - drain_beats;
+        $display("FIFO drain: %0d beats in %0d cycles after the hold", drain_beats, cycle - drain_start);
+        if (drain_beats < DRAIN_MIN_BEATS) fail($sformatf("FIFO drained only %0d beats in %0d cycles, %0d needed",
+                                                           drain_beats, DRAIN_CYCLES, DRAIN_MIN_BEATS));
+        coef_stall_pct = coef_stall;
+      end
       pix_gap_pct = 20;
     end
 
