@@ -49,6 +49,10 @@ module recon_loop #(
   logic                  front_sos;
   logic                  front_eos;
   logic [6:0]            front_qp;
+  logic [2:0]            front_qp_rem;
+  logic [3:0]            front_qp_div;
+  logic [2:0]            launch_qp_rem;
+  logic [3:0]            launch_qp_div;
 
   logic                  back_load;
   logic                  gclk_back;
@@ -56,14 +60,17 @@ module recon_loop #(
   logic                  back_sos;
   logic                  back_eos;
   logic [6:0]            back_qp;
-  logic [2:0]            back_qp_rem;
-  logic [3:0]            back_qp_div;
 
   logic [2:0][7:0][10:0] above_row;
   logic [2:0][1:0][10:0] above_right;
   logic [2:0][10:0]      above_left;
   logic [2:0][7:0][10:0] last_row;
   logic [2:0][10:0]      last_top_right;
+  logic [2:0][10:0]      last_dc;
+  logic [2:0]            last_load;
+  logic [7:0][10:0]      latest_row;
+  logic [10:0]           latest_corner;
+  logic [10:0]           latest_dc;
   logic                  wr_req;
 
   logic                  sel_valid;
@@ -76,19 +83,22 @@ module recon_loop #(
   logic [1:0]            coef_comp;
   logic                  coef_h;
   logic [2:0]            coef_mode;
-  logic [7:0]            coef_neg;
-  logic [7:0][16:0]      coef_mag;
+  logic [7:0][16:0]      coef_vals;
 
   logic [7:0][14:0]      levels;
+  logic [7:0][17:0]      scaled;
 
   logic                  dq_valid;
   logic [1:0]            dq_comp;
   logic                  dq_h;
   logic [7:0][19:0]      dq_coefs;
 
+  logic                  pred_take;
+  logic [1:0]            pred_comp;
+  logic [1:0][7:0][10:0] inv_pred;
   logic                  inv_valid;
   logic [1:0]            inv_comp;
-  logic [1:0][7:0][17:0] inv_resid;
+  logic [1:0][7:0][18:0] inv_sum;
 
   // Unpack the launch fields
   assign launch_col = launch_info[30:22];
@@ -102,6 +112,15 @@ module recon_loop #(
 
   assign launch_cols_one = (launch_cols == 10'd1);
   assign launch_cols_two = (launch_cols == 10'd2);
+
+  // Split the QP into qp mod 6 and qp div 6
+  always_comb begin
+    launch_qp_div = '0;
+    for (int e = 1; e < 12; e++)
+      if (launch_qp >= 7'(6 * e))
+        launch_qp_div = 4'(e);
+    launch_qp_rem = 3'(launch_qp - 7'(6 * launch_qp_div));
+  end
 
   // Hold the block position
   clk_gate u_gate_front (
@@ -121,6 +140,8 @@ module recon_loop #(
     front_sos <= launch_sos;
     front_eos <= launch_eos;
     front_qp <= launch_qp;
+    front_qp_rem <= launch_qp_rem;
+    front_qp_div <= launch_qp_div;
   end
 
   // Take over QP and flags with the last row, so the next launch can reuse the front register.
@@ -134,17 +155,10 @@ module recon_loop #(
   );
 
   always_ff @(posedge gclk_back) begin
-    logic [3:0] qp_div;
-    qp_div = '0;
-    for (int e = 1; e < 12; e++)
-      if (front_qp >= 7'(6 * e))
-        qp_div = 4'(e);
     back_col <= front_col;
     back_sos <= front_sos;
     back_eos <= front_eos;
     back_qp <= front_qp;
-    back_qp_div <= qp_div;
-    back_qp_rem <= 3'(front_qp - 7'(6 * qp_div));
   end
 
   recon_buf u_recon_buf (
@@ -172,6 +186,7 @@ module recon_loop #(
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
+    .launch         (launch),
     .row_valid      (row_valid),
     .row_comp       (row_comp),
     .row_line       (row_line),
@@ -186,6 +201,11 @@ module recon_loop #(
     .above_left     (above_left),
     .last_row       (last_row),
     .last_top_right (last_top_right),
+    .last_dc        (last_dc),
+    .last_load      (last_load),
+    .latest_row     (latest_row),
+    .latest_corner  (latest_corner),
+    .latest_dc      (latest_dc),
     .sel_valid      (sel_valid),
     .sel_comp       (sel_comp),
     .sel_mode       (sel_mode),
@@ -206,27 +226,27 @@ module recon_loop #(
     .coef_comp   (coef_comp),
     .coef_h      (coef_h),
     .coef_mode   (coef_mode),
-    .coef_neg    (coef_neg),
-    .coef_mag    (coef_mag)
+    .coef_vals   (coef_vals)
   );
 
   quant u_quant (
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
-    .qp_rem     (back_qp_rem),
-    .qp_div     (back_qp_div),
+    .qp_load    (back_load),
+    .qp_rem     (front_qp_rem),
+    .qp_div     (front_qp_div),
     .coef_valid (coef_valid),
     .coef_comp  (coef_comp),
     .coef_h     (coef_h),
     .coef_mode  (coef_mode),
-    .coef_neg   (coef_neg),
-    .coef_mag   (coef_mag),
+    .coef_vals  (coef_vals),
     .lvl_valid  (lvl_valid),
     .lvl_comp   (lvl_comp),
     .lvl_h      (lvl_h),
     .lvl_mode   (lvl_mode),
-    .lvl_levels (levels)
+    .lvl_levels (levels),
+    .lvl_scaled (scaled)
   );
 
   assign lvl_levels = levels;
@@ -238,12 +258,12 @@ module recon_loop #(
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
-    .qp_rem     (back_qp_rem),
-    .qp_div     (back_qp_div),
+    .qp_load    (back_load),
+    .qp_rem     (front_qp_rem),
     .lvl_valid  (lvl_valid),
     .lvl_comp   (lvl_comp),
     .lvl_h      (lvl_h),
-    .lvl_levels (levels),
+    .lvl_scaled (scaled),
     .dq_valid   (dq_valid),
     .dq_comp    (dq_comp),
     .dq_h       (dq_h),
@@ -258,9 +278,12 @@ module recon_loop #(
     .dq_comp    (dq_comp),
     .dq_h       (dq_h),
     .dq_coefs   (dq_coefs),
+    .pred_take  (pred_take),
+    .pred_comp  (pred_comp),
+    .inv_pred   (inv_pred),
     .inv_valid  (inv_valid),
     .inv_comp   (inv_comp),
-    .inv_resid  (inv_resid)
+    .inv_sum    (inv_sum)
   );
 
   recon u_recon (
@@ -270,11 +293,19 @@ module recon_loop #(
     .sel_valid      (sel_valid),
     .sel_comp       (sel_comp),
     .sel_pred       (sel_pred),
+    .pred_take      (pred_take),
+    .pred_comp      (pred_comp),
+    .inv_pred       (inv_pred),
     .inv_valid      (inv_valid),
     .inv_comp       (inv_comp),
-    .inv_resid      (inv_resid),
+    .inv_sum        (inv_sum),
     .last_row       (last_row),
     .last_top_right (last_top_right),
+    .last_dc        (last_dc),
+    .last_load      (last_load),
+    .latest_row     (latest_row),
+    .latest_corner  (latest_corner),
+    .latest_dc      (latest_dc),
     .wr_req         (wr_req),
     .clamp_valid    (clamp_valid),
     .clamp_bits     (clamp_bits)
