@@ -1,0 +1,3 @@
+# Final report settings
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,95 @@
+# vdcm_enc sign-off configuration
+
+include = "signoff/vdcm_enc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vdcm_enc/results/asap7/vdcm_enc/base/1_2_yosys.v"
+odb = "build/vdcm_enc/results/asap7/vdcm_enc/base/6_final.odb"
+gds = "build/vdcm_enc/results/asap7/vdcm_enc/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdcm_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdcm_enc_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after synthesis and stitches sixteen chains after placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req"]
+reason = "APB settings request, one level of a four-phase handshake into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.shadow_*"]
+reason = "settings held stable in pclk while the request is high, captured in clk on the synchronised request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack", "u_apb_regs.loaded"]
+reason = "acknowledge and loaded levels back into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*status_busy", "*status_flag_err", "*status_qp_range"]
+reason = "status levels of the core, each synchronised into pclk on its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "raw resets from outside pins, each into its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the reset synchroniser flops take scan data, so the raw resets reach nothing"
+
+# Power
+# First guess at the supply feed, until the package gives the bump map: a 43.2 um array of points on the M9 straps,
+# one on every other strap of each net. The straps start 4.0 um (VDD) and 6.0 um (VSS) right of the core origin at
+# 2.16 um and repeat every 21.6 um, and each point sits on a strap centre line.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 6.96, 20.0], ["M9", 6.96, 63.2], ["M9", 6.96, 106.4], ["M9", 6.96, 149.6],
+  ["M9", 50.16, 20.0], ["M9", 50.16, 63.2], ["M9", 50.16, 106.4], ["M9", 50.16, 149.6],
+  ["M9", 93.36, 20.0], ["M9", 93.36, 63.2], ["M9", 93.36, 106.4], ["M9", 93.36, 149.6],
+  ["M9", 136.56, 20.0], ["M9", 136.56, 63.2], ["M9", 136.56, 106.4], ["M9", 136.56, 149.6],
+  ["M9", 179.76, 20.0], ["M9", 179.76, 63.2], ["M9", 179.76, 106.4], ["M9", 179.76, 149.6],
+  ["M9", 222.96, 20.0], ["M9", 222.96, 63.2], ["M9", 222.96, 106.4], ["M9", 222.96, 149.6],
+  ["M9", 266.16, 20.0], ["M9", 266.16, 63.2], ["M9", 266.16, 106.4], ["M9", 266.16, 149.6],
+]
+sources.VSS = [
+  ["M9", 8.96, 20.0], ["M9", 8.96, 63.2], ["M9", 8.96, 106.4], ["M9", 8.96, 149.6],
+  ["M9", 52.16, 20.0], ["M9", 52.16, 63.2], ["M9", 52.16, 106.4], ["M9", 52.16, 149.6],
+  ["M9", 95.36, 20.0], ["M9", 95.36, 63.2], ["M9", 95.36, 106.4], ["M9", 95.36, 149.6],
+  ["M9", 138.56, 20.0], ["M9", 138.56, 63.2], ["M9", 138.56, 106.4], ["M9", 138.56, 149.6],
+  ["M9", 181.76, 20.0], ["M9", 181.76, 63.2], ["M9", 181.76, 106.4], ["M9", 181.76, 149.6],
+  ["M9", 224.96, 20.0], ["M9", 224.96, 63.2], ["M9", 224.96, 106.4], ["M9", 224.96, 149.6],
+  ["M9", 268.16, 20.0], ["M9", 268.16, 63.2], ["M9", 268.16, 106.4], ["M9", 268.16, 149.6],
+]
