@@ -1,5 +1,7 @@
 run,netlist,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 r01,full RTL,3_4 resize (detailed placement failed),-0.319,-147.2,,,,22324,r01_first_place.rst
 r02,full RTL,3_place,-0.277,-93.6,-0.015,,,21211,r02_placed_timing.rst
+r03a-A,RTL before loop repipelining,1_synth (no wires),0.073,0.000,,,,21819,r03a_abc_script.rst
+r03a-B,RTL before loop repipelining,1_synth (no wires),-0.075,-7.701,,,,20473,r03a_abc_script.rst
 r03,full RTL,3_place,-0.001,-0.004,-0.015,,,21632,r03_placed_timing_met.rst
 r04,full RTL,3_place,0.004,0.000,-0.015,,,21716,r04_ci_sequence.rst

@@ -1,0 +1,67 @@
+# vdcm_enc
+
+vdcm_enc is the transform-mode encoder datapath of a VDC-M display stream encoder, one of two in a mobile
+display controller. It takes RGB pixels two per cycle, forms 8x2 blocks, converts them to YCoCg-R, predicts each
+component block from its reconstructed neighbours, transforms and quantizes the residual and sends the levels to
+the entropy coder, one block every 16 cycles of a 1.1 GHz clock. It is implemented flat on ASAP7 with
+OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-bit pass-through bus crosses it.
+
+![Placed layout](doc/vdcm_enc_placed.png)
+
+The picture shows the placed design of run r04 (SRAM row along the south edge, coefficient FIFO at the east
+edge, supply straps above M3 hidden). It was drawn by `scripts/layout_picture.py` from the placed DEF.
+
+The design is not signed off. No routed database or complete sign-off run exists yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Run and commit |
+|---|---|---|---|
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | bench workload run, `signoff run --only bench`, ece93d0 |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps, placed slack no worse than -45 ps | +3.7 ps, TNS 0 (ideal clocks) | r04, ece93d0 (RTL) and 71ed5b3 (flow) |
+| Hold at FF | met | -14.8 ps before the clock tree (repaired after it) | r04 |
+| Logic cells | about 50,000; sign-off allows 150,000 | 71,405 synthesised (69,225 without buffers and ties) | r04 synthesis, 71ed5b3 |
+| Macro area | 11,958 um2 | 11,958 um2 | r04 |
+| Outline | 1.6:1, 45% starting utilisation | 278.42 x 173.88 um (1.601:1), 45.04% | r04 |
+| SLVT share | at most 25% of cells | 12.9% of placed cells | r04 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | `signoff run --only coverage,mutants`, ece93d0 |
+| Mutants | 26 of 30, 14 of 20 in control | passed both bars | same run |
+| Static IR drop | 3% per rail | not measured yet | |
+| Routing, DRC, LVS, antennas | clean | not run yet | |
+
+`NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
+the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
+
+## Required tools
+
+- `signoff`, the sign-off command installed on the machine. Only its `SIGNOFF PASS` counts as signed off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) with OpenROAD and Yosys (with `read_slang`).
+- Verilator 5 and Icarus Verilog, Python 3 with the `klayout` module (`$PYTHON_EXE`), Tcl.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make model` | Checks the bit-exact model and its cases, and runs the line buffer's cycle-level model |
+| `make bench` | Builds the testbench with Verilator and runs its eleven runs |
+| `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
+| `make ci` | The test command: all of the above, with the sign-off checks lock, design, bench, coverage and mutants |
+
+`.ci/run` calls `make ci`. Build results go to `build/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | The design plan (specification, floorplan and clocking), the interface specification and the design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | Bit-exact Python model, case generator and checks, line buffer cycle model |
+| `tests/cases/` | Test vectors written by `model/gen_cases.py` |
+| `tb/` | Self-checking testbench and the project's model of the 128x64 SRAM |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Flow settings by stage and the Tcl hooks |
+| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `scripts/` | The project's own checks and the layout picture script |
+| `runs/` | Run table and one record for each run that decided something |
