@@ -44,7 +44,7 @@ Names
    * - SDC clocks
      - ``clk`` and ``pclk``, named as their ports
    * - Parameter
-     - ``NUM_MODES``, the number of prediction modes, 4 to 8, default 6
+     - ``NUM_MODES``, the number of prediction modes, 4 to 8, set to 4
    * - ECO revisions
      - ``eco1`` (chroma rounding offset) and ``eco2`` (clamp flag, built on ``eco1``)
 
@@ -209,9 +209,11 @@ filters::
      - GRAD
      - P[y][x] = A[x] + L[y] - AL, clamped to the component's range
 
-``NUM_MODES`` keeps modes 0 to NUM_MODES-1 and removes the logic of the others. At the default of
-6 the block has DC and five directional modes. If you change it, the throughput stays the same, and
-the logic of stages 1 to 5 of the loop grows or shrinks with it. Every prediction lies within the component's range.
+``NUM_MODES`` keeps modes 0 to NUM_MODES-1 and removes the logic of the others. Six modes (DC and
+five directional ones) were planned. The first synthesis at six modes counted 74,113 cells, well above
+the 50,000-cell estimate, so ``NUM_MODES`` is set to 4 (DC, V, H and DL), the fewest that the
+architecture accepts. If you change it, the throughput stays the same, and the logic of stages 1 to 5
+of the loop grows or shrinks with it. Every prediction lies within the component's range.
 
 The cost of a mode is its SAD over the 16 samples, the sum of ``|s[y][x] - P[y][x]|``. The mode with
 the smallest SAD is kept, and on a tie the lowest mode number wins. The residual
@@ -475,7 +477,7 @@ Memories
    * - ``u_line_buf.u_ram[0..3]``
      - fakeram_256x128
      - Two bank pairs, 512 slots of eight pixels
-   * - ``u_recon_buf.u_ram[0..3]``
+   * - ``u_recon_loop.u_recon_buf.u_ram[0..3]``
      - fakeram_256x128
      - Even block columns in ``u_ram[0..1]``, odd in ``u_ram[2..3]``
    * - ``u_coef_out.u_ram[0..1]``
@@ -565,6 +567,11 @@ blocks, divided likewise. The fill of the first even line after a reset or an en
 latency and not counted. You will find the figure in the workload run's ``FIGURE cycles_per_block``
 line, and it must be 16.0 or less.
 
+Note that a slice much wider than the one before it cannot start at the full rate. Its first line
+arrives at two pixels a cycle, which takes width/2 cycles, while the narrow slice before it has only a
+few blocks left to code. A 32x2 slice followed by a 4096x2 slice averages 18.9 cycles a block in the
+line buffer's cycle-level model. The rate holds for back-to-back slices of equal or falling width.
+
 
 Clocks, resets and test
 =======================
@@ -649,8 +656,10 @@ The core is a 1.6:1 rectangle with its long edges north and south, sized so that
 
 The ten macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 21.6) = 11,958 um2. With about 9,000 um2 of
 cells, A is some 46,600 um2, which gives about 273 x 171 um. These are the planned numbers. The
-outline is fixed from the measured synthesised area at RTL freeze, so when you change the RTL before
-then, the floorplan follows the new area.
+floorplan script computes the outline from the measured synthesised area on every run, so the
+floorplan follows the RTL until it is frozen. In run r04 the synthesised area was 20,668 um2 with the
+macros (8,710 um2 of cells), and with the LEF outlines of the cells the die came out at
+278.42 x 173.88 um (1.601:1) at 45.04% starting utilisation.
 
 Stage budget
 ------------
@@ -751,7 +760,10 @@ Cell count
 ----------
 
 Logic is estimated at 50,000 cells. The specification's ``cells`` limit is 100,000, twice the
-estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells.
+estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells. Run r04
+synthesised 71,405 cells at four modes (69,225 without buffers and ties), with 10,238 flops and 56
+clock gates. Synthesis maps for delay against 600 ps, which costs cells; the comparison is in run
+r03a.
 SLVT cells are limited to 25% of the cells.
 
 
@@ -774,7 +786,7 @@ channel of at least 14 um. The row takes 8 x 16.72 + 4 x 14 + 20 = 210 um of the
    * - South row, middle
      - 20 um channel for the pass-through bus and its second register stage
    * - South row, east of the middle
-     - Reconstruction macros ``u_recon_buf.u_ram[0..3]``
+     - Reconstruction macros ``u_recon_loop.u_recon_buf.u_ram[0..3]``
    * - East edge
      - FIFO macros ``u_coef_out.u_ram[0..1]`` stacked, pins facing west
    * - North band, west
