@@ -523,8 +523,9 @@ Settings reaching the core
 --------------------------
 
 ENABLE, WIDTH, HEIGHT and the clear requests reach the core through a handshake from the ``pclk``
-domain. A write takes effect in the core at most 4 ``pclk`` + 4 ``clk`` cycles after its access phase
-ends, when no earlier transfer is in flight. A transfer already in flight is completed first, which
+domain. A write takes effect in the core at most 2 ``pclk`` + 4 ``clk`` cycles after its access phase
+ends, when no earlier transfer is in flight. A setting that gates a port shows there up to 2 ``clk``
+cycles later (``pix_ready`` after CTRL.ENABLE). A transfer already in flight is completed first, which
 adds at most 8 ``pclk`` + 8 ``clk`` cycles. If you want a write to apply to a given slice, complete it
 at least 12 ``pclk`` + 12 ``clk`` cycles before that slice's first beat is offered.
 

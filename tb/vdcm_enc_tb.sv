@@ -869,6 +869,7 @@ module vdcm_enc_tb;
     int height_in [8] = '{0, 1, 3, 7, 4096, 5000, 32'h2002, 32'h8000_0fff};
     int height_out [8] = '{2, 2, 2, 6, 4096, 4096, 2, 4094};
     logic [11:0] unmapped [7] = '{12'h01c, 12'h020, 12'h100, 12'hffc, 12'h001, 12'h006, 12'h013};
+    real enable_delay;
 
     // Reset values
     apb_check(ADDR_CTRL, 32'h0, "CTRL reset value");
@@ -919,9 +920,17 @@ module vdcm_enc_tb;
     repeat (400) @(posedge clk);
     if (pix_next != 0) fail("a slice started with CTRL.ENABLE at 0");
 
-    // Code the slice with a stalled output, check BUSY, then disable mid-slice
+    // Time an enable sent over a quiet crossing: 2 pclk + 4 clk, and 2 clk more for the registered pix_ready
     coef_hold = 1'b1;
     set_enable(1'b1);
+    enable_delay = $realtime - apb_last_end;
+    wait (pix_ready === 1'b1);
+    enable_delay = $realtime - apb_last_end;
+    $display("CTRL.ENABLE reached pix_ready %0.1f ns after the access phase", enable_delay);
+    if (enable_delay > 2.0 * PCLK_PERIOD + 6.0 * clk_period)
+      fail($sformatf("CTRL.ENABLE took %0.1f ns to reach pix_ready over a quiet crossing", enable_delay));
+
+    // Code the slice with a stalled output, check BUSY, then disable mid-slice
     wait_status(STATUS_BUSY, STATUS_BUSY, "BUSY during the slice");
     set_enable(1'b0);
     wait (pix_next == pix_end);
