@@ -43,6 +43,35 @@ module fwd_xform (
   logic gclk_r7;
   logic gclk_r8;
 
+  // Add four terms through 3:2 compressors, inverting the terms flagged in minus
+  // The +1 of each inverted term goes into the free low bit of a carry vector, so no extra adder is needed.
+  function automatic logic [16:0] add4(input logic [16:0] p, input logic [16:0] q, input logic [16:0] r,
+                                       input logic [16:0] t, input logic [3:0] minus);
+    logic [16:0] x [4];
+    logic [16:0] sum [3];
+    logic [16:0] carry [3];
+    int ones;
+    ones = minus[0] + minus[1] + minus[2] + minus[3];
+    x[0] = minus[0] ? ~p : p;
+    x[1] = minus[1] ? ~q : q;
+    x[2] = minus[2] ? ~r : r;
+    x[3] = minus[3] ? ~t : t;
+    sum[0] = x[0] ^ x[1] ^ x[2];
+    carry[0] = ((x[0] & x[1]) | (x[0] & x[2]) | (x[1] & x[2])) << 1;
+    carry[0][0] = (ones >= 1);
+    sum[1] = sum[0] ^ carry[0] ^ x[3];
+    carry[1] = ((sum[0] & carry[0]) | (sum[0] & x[3]) | (carry[0] & x[3])) << 1;
+    carry[1][0] = (ones >= 2);
+    if (ones >= 3) begin
+      sum[2] = sum[1] ^ carry[1] ^ 17'd1;
+      carry[2] = ((sum[1] & carry[1]) | (sum[1] & 17'd1) | (carry[1] & 17'd1)) << 1;
+    end else begin
+      sum[2] = sum[1];
+      carry[2] = carry[1];
+    end
+    add4 = sum[2] + carry[2];
+  endfunction
+
   // Form residuals and the 2-point column transform
   clk_gate u_gate_r6 (
     .clk     (clk),
@@ -64,7 +93,7 @@ module fwd_xform (
     if (!v6)
       m6 <= sel_mode;
     for (int x = 0; x < 8; x++) begin
-      lo = 13'(vdcm_pkg::add4(17'($signed(sel_samples[0][x])), 17'($signed(sel_samples[1][x])),
+      lo = 13'(add4(17'($signed(sel_samples[0][x])), 17'($signed(sel_samples[1][x])),
                     17'($signed(sel_pred[0][x])), 17'($signed(sel_pred[1][x])), 4'b1100));
       row6[x] <= v6 ? hold6[x] : lo;
     end
@@ -72,7 +101,7 @@ module fwd_xform (
 
   always_ff @(posedge gclk_hold) begin
     for (int x = 0; x < 8; x++)
-      hold6[x] <= 13'(vdcm_pkg::add4(17'($signed(sel_samples[0][x])), 17'($signed(sel_samples[1][x])),
+      hold6[x] <= 13'(add4(17'($signed(sel_samples[0][x])), 17'($signed(sel_samples[1][x])),
                            17'($signed(sel_pred[0][x])), 17'($signed(sel_pred[1][x])), 4'b0110));
   end
 
@@ -91,10 +120,10 @@ module fwd_xform (
       a[4 + i] = 14'(row6[i]) - 14'(row6[7 - i]);
     end
     m7 <= m6;
-    even7[0] <= 15'(vdcm_pkg::add4(17'(row6[0]), 17'(row6[7]), 17'(row6[3]), 17'(row6[4]), 4'b0000));
-    even7[1] <= 15'(vdcm_pkg::add4(17'(row6[1]), 17'(row6[6]), 17'(row6[2]), 17'(row6[5]), 4'b0000));
-    even7[2] <= 15'(vdcm_pkg::add4(17'(row6[0]), 17'(row6[7]), 17'(row6[3]), 17'(row6[4]), 4'b1100));
-    even7[3] <= 15'(vdcm_pkg::add4(17'(row6[1]), 17'(row6[6]), 17'(row6[2]), 17'(row6[5]), 4'b1100));
+    even7[0] <= 15'(add4(17'(row6[0]), 17'(row6[7]), 17'(row6[3]), 17'(row6[4]), 4'b0000));
+    even7[1] <= 15'(add4(17'(row6[1]), 17'(row6[6]), 17'(row6[2]), 17'(row6[5]), 4'b0000));
+    even7[2] <= 15'(add4(17'(row6[0]), 17'(row6[7]), 17'(row6[3]), 17'(row6[4]), 4'b1100));
+    even7[3] <= 15'(add4(17'(row6[1]), 17'(row6[6]), 17'(row6[2]), 17'(row6[5]), 4'b1100));
     for (int i = 0; i < 4; i++) begin
       diff7[i] <= a[4 + i];
       wide7[i] <= (15'(a[4 + i]) >>> 1) + 15'(a[4 + i]);
@@ -112,10 +141,10 @@ module fwd_xform (
   always_ff @(posedge gclk_r8) begin
     logic signed [15:0] b [8];
     logic signed [16:0] y [8];
-    b[4] = 16'(vdcm_pkg::add4(17'(diff7[1]), 17'(diff7[2]), 17'(wide7[0]), 17'd0, 4'b0000));
-    b[5] = 16'(vdcm_pkg::add4(17'(diff7[0]), 17'(diff7[3]), 17'(wide7[2]), 17'd0, 4'b0110));
-    b[6] = 16'(vdcm_pkg::add4(17'(diff7[0]), 17'(diff7[3]), 17'(wide7[1]), 17'd0, 4'b0100));
-    b[7] = 16'(vdcm_pkg::add4(17'(diff7[1]), 17'(diff7[2]), 17'(wide7[3]), 17'd0, 4'b0010));
+    b[4] = 16'(add4(17'(diff7[1]), 17'(diff7[2]), 17'(wide7[0]), 17'd0, 4'b0000));
+    b[5] = 16'(add4(17'(diff7[0]), 17'(diff7[3]), 17'(wide7[2]), 17'd0, 4'b0110));
+    b[6] = 16'(add4(17'(diff7[0]), 17'(diff7[3]), 17'(wide7[1]), 17'd0, 4'b0100));
+    b[7] = 16'(add4(17'(diff7[1]), 17'(diff7[2]), 17'(wide7[3]), 17'd0, 4'b0010));
     y[0] = 17'(even7[0]) + 17'(even7[1]);
     y[4] = 17'(even7[0]) - 17'(even7[1]);
     y[2] = 17'(even7[2]) + (17'(even7[3]) >>> 1);

@@ -38,6 +38,35 @@ module inv_xform (
   logic gclk_r14;
   logic gclk_r15;
 
+  // Add four terms through 3:2 compressors, inverting the terms flagged in minus
+  // The +1 of each inverted term goes into the free low bit of a carry vector, so no extra adder is needed.
+  function automatic logic [24:0] add4(input logic [24:0] p, input logic [24:0] q, input logic [24:0] r,
+                                       input logic [24:0] t, input logic [3:0] minus);
+    logic [24:0] x [4];
+    logic [24:0] sum [3];
+    logic [24:0] carry [3];
+    int ones;
+    ones = minus[0] + minus[1] + minus[2] + minus[3];
+    x[0] = minus[0] ? ~p : p;
+    x[1] = minus[1] ? ~q : q;
+    x[2] = minus[2] ? ~r : r;
+    x[3] = minus[3] ? ~t : t;
+    sum[0] = x[0] ^ x[1] ^ x[2];
+    carry[0] = ((x[0] & x[1]) | (x[0] & x[2]) | (x[1] & x[2])) << 1;
+    carry[0][0] = (ones >= 1);
+    sum[1] = sum[0] ^ carry[0] ^ x[3];
+    carry[1] = ((sum[0] & carry[0]) | (sum[0] & x[3]) | (carry[0] & x[3])) << 1;
+    carry[1][0] = (ones >= 2);
+    if (ones >= 3) begin
+      sum[2] = sum[1] ^ carry[1] ^ 25'd1;
+      carry[2] = ((sum[1] & carry[1]) | (sum[1] & 25'd1) | (carry[1] & 25'd1)) << 1;
+    end else begin
+      sum[2] = sum[1];
+      carry[2] = carry[1];
+    end
+    add4 = sum[2] + carry[2];
+  endfunction
+
   // Start the row inverse on each row
   clk_gate u_gate_r12 (
     .clk     (clk),
@@ -54,10 +83,10 @@ module inv_xform (
     a12[4] <= 22'(y[0] - y[4]);
     a12[2] <= 22'((y[2] >>> 1) - y[6]);
     a12[6] <= 22'(y[2] + (y[6] >>> 1));
-    a12[1] <= 22'(vdcm_pkg::add4(y[3], y[5], y[7], y[7] >>> 1, 4'b1101));
-    a12[3] <= 22'(vdcm_pkg::add4(y[1], y[7], y[3], y[3] >>> 1, 4'b1100));
-    a12[5] <= 22'(vdcm_pkg::add4(y[1], y[7], y[5], y[5] >>> 1, 4'b0001));
-    a12[7] <= 22'(vdcm_pkg::add4(y[3], y[5], y[1], y[1] >>> 1, 4'b0000));
+    a12[1] <= 22'(add4(y[3], y[5], y[7], y[7] >>> 1, 4'b1101));
+    a12[3] <= 22'(add4(y[1], y[7], y[3], y[3] >>> 1, 4'b1100));
+    a12[5] <= 22'(add4(y[1], y[7], y[5], y[5] >>> 1, 4'b0001));
+    a12[7] <= 22'(add4(y[3], y[5], y[1], y[1] >>> 1, 4'b0000));
   end
 
   // Hold the lo row for the hi row
@@ -86,14 +115,14 @@ module inv_xform (
     for (int h = 0; h < 2; h++) begin
       for (int k = 0; k < 8; k++)
         a[k] = (h == 0) ? 25'(lo13[k]) : 25'(a12[k]);
-      u14[h][0] <= 23'(vdcm_pkg::add4(a[0], a[6], a[7], a[1] >>> 2, 4'b1000));
-      u14[h][1] <= 23'(vdcm_pkg::add4(a[4], a[2], a[3] >>> 2, a[5], 4'b1000));
-      u14[h][2] <= 23'(vdcm_pkg::add4(a[4], a[2], a[3], a[5] >>> 2, 4'b0010));
-      u14[h][3] <= 23'(vdcm_pkg::add4(a[0], a[6], a[1], a[7] >>> 2, 4'b0010));
-      u14[h][4] <= 23'(vdcm_pkg::add4(a[0], a[6], a[1], a[7] >>> 2, 4'b1110));
-      u14[h][5] <= 23'(vdcm_pkg::add4(a[4], a[2], a[3], a[5] >>> 2, 4'b1110));
-      u14[h][6] <= 23'(vdcm_pkg::add4(a[4], a[2], a[3] >>> 2, a[5], 4'b0100));
-      u14[h][7] <= 23'(vdcm_pkg::add4(a[0], a[6], a[7], a[1] >>> 2, 4'b0100));
+      u14[h][0] <= 23'(add4(a[0], a[6], a[7], a[1] >>> 2, 4'b1000));
+      u14[h][1] <= 23'(add4(a[4], a[2], a[3] >>> 2, a[5], 4'b1000));
+      u14[h][2] <= 23'(add4(a[4], a[2], a[3], a[5] >>> 2, 4'b0010));
+      u14[h][3] <= 23'(add4(a[0], a[6], a[1], a[7] >>> 2, 4'b0010));
+      u14[h][4] <= 23'(add4(a[0], a[6], a[1], a[7] >>> 2, 4'b1110));
+      u14[h][5] <= 23'(add4(a[4], a[2], a[3], a[5] >>> 2, 4'b1110));
+      u14[h][6] <= 23'(add4(a[4], a[2], a[3] >>> 2, a[5], 4'b0100));
+      u14[h][7] <= 23'(add4(a[0], a[6], a[7], a[1] >>> 2, 4'b0100));
     end
   end
 
@@ -115,8 +144,8 @@ module inv_xform (
     for (int x = 0; x < 8; x++) begin
       bias0 = 25'($signed({inv_pred[0][x], 6'd32}));
       bias1 = 25'($signed({inv_pred[1][x], 6'd32}));
-      r15[0][x] <= vdcm_pkg::add4(25'(u14[0][x]), 25'(u14[1][x]), bias0, 25'd0, 4'b0000);
-      r15[1][x] <= vdcm_pkg::add4(25'(u14[0][x]), 25'(u14[1][x]), bias1, 25'd0, 4'b0010);
+      r15[0][x] <= add4(25'(u14[0][x]), 25'(u14[1][x]), bias0, 25'd0, 4'b0000);
+      r15[1][x] <= add4(25'(u14[0][x]), 25'(u14[1][x]), bias1, 25'd0, 4'b0010);
     end
   end
 
