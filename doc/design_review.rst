@@ -122,7 +122,7 @@ The last column names the testbench run or flow run that covers each case.
        cycle and a backlog never drains at full rate.
      - Serious
      - Luma levels take 14 bits, a block takes 7 beats, and 2 port cycles of every slot are spare.
-     - stalls, workload
+     - stalls (drain of a full FIFO over 100 slots), workload
    * - C5
      - Resetting one domain alone leaves the APB registers and the core's settings in disagreement.
      - Serious
