@@ -28,10 +28,15 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/vdcm_enc_func.sdc flow/config.mk flow/s
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/die_size.tcl flow/macros_pins.tcl flow/grid_plan.tcl flow/scan_swap.tcl \
   flow/scan_chains.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl
+CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/route.mk flow/post_global_route.tcl
+FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
-.PHONY: help synth floorplan place early check-floorplan check-floorplan-fault ci clean-flow FORCE
+.PHONY: help synth floorplan place cts route final views signoff early check-floorplan check-floorplan-fault ci \
+  clean-flow FORCE
 help:
-	@echo "targets: model bench synth floorplan place early check-floorplan check-floorplan-fault ci clean-flow"
+	@echo "targets: model bench synth floorplan place cts route final views signoff early check-floorplan"
+	@echo "         check-floorplan-fault ci clean-flow"
 
 # Content stamps
 # Rewrite a stage hash only when its inputs differ, so a stage reruns on new content and never on a new date.
@@ -49,6 +54,15 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 	$(call update_hash,$(STAMPS)/floorplan.hash $(PLACE_INPUTS))
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call update_hash,$(STAMPS)/place.hash $(CTS_INPUTS))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call update_hash,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	$(call update_hash,$(STAMPS)/route.hash $(FINAL_INPUTS))
 
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -71,6 +85,53 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-place
 	@touch $@
 place: $(STAMPS)/place.done
+
+# Clock tree
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	@touch $@
+cts: $(STAMPS)/cts.done
+
+# Routing
+# Global routing ends the target when it overflows or misses setup by more than its limit (post_global_route.tcl),
+# so detailed routing never starts on a database that cannot close.
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+route: $(STAMPS)/route.done
+
+# Final database and GDS
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@touch $@
+final: $(STAMPS)/final.done
+
+# Hand-off views
+# Each Liberty view is written in a session of its own, because with several corners loaded the fast view takes
+# the slow corner's clock-to-output.
+VIEWS := $(WORK)/views
+VIEW_CORNERS := slow typ fast
+$(STAMPS)/views.done: $(STAMPS)/final.done
+	@mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: timing model at the $$corner corner"; \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	  mv $(RESULTS)/vdcm_enc_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/vdcm_enc.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	  $(RESULTS)/6_final.sdc $(VIEWS)/
+	@touch $@
+views: $(STAMPS)/views.done
+
+# Full sign-off of the final database
+signoff: $(STAMPS)/final.done
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vdcm_enc -j 8
 
 # Early sign-off on the placed database
 early: place
@@ -95,7 +156,8 @@ ci: model
 	$(MAKE) place
 	tclsh flow/check_logs.tcl $(LOGS) $(REPORTS)
 	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-vt check-vt-fault check-xprop check-xprop-fault check-scan check-scan-fault
 
 clean-flow:
 	rm -rf $(WORK)
@@ -110,3 +172,6 @@ model:
 
 bench:
 	tb/run.sh
+
+# Project checks
+include scripts/checks.mk

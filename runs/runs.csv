@@ -5,3 +5,5 @@ r03a-A,RTL before loop repipelining,1_synth (no wires),0.073,0.000,,,,21819,r03a
 r03a-B,RTL before loop repipelining,1_synth (no wires),-0.075,-7.701,,,,20473,r03a_abc_script.rst
 r03,full RTL,3_place,-0.001,-0.004,-0.015,,,21632,r03_placed_timing_met.rst
 r04,full RTL,3_place,0.004,0.000,-0.015,,,21716,r04_ci_sequence.rst
+r05,full RTL,4_cts,-0.005,-0.078,0.010,,,23240,r05_clock_tree.rst
+r06,full RTL,5_1_grt (detailed route stopped in its second pass),-0.031,-2.588,0.008,0,23770,23315,r06_routing.rst

@@ -2,6 +2,8 @@
 
 include = "signoff/vdcm_enc.limits.toml"
 design = "design.json"
+# Give every tool four times its usual time-out, because the flat layout holds about 80,000 cells and ten SRAMs.
+patience = 4
 
 [files]
 synth = "build/vdcm_enc/results/asap7/vdcm_enc/base/1_2_yosys.v"

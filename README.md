@@ -11,7 +11,9 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 The picture shows the placed design of run r04 (SRAM row along the south edge, coefficient FIFO at the east
 edge, supply straps above M3 hidden). It was drawn by `scripts/layout_picture.py` from the placed DEF.
 
-The design is not signed off. No routed database or complete sign-off run exists yet.
+The design is not signed off. The clock tree is built and global routing has no overflow, but detailed
+routing had not converged when this revision was recorded, so no routed database, GDS or complete sign-off run
+exists yet.
 
 ## Targets and results
 
@@ -26,8 +28,10 @@ The design is not signed off. No routed database or complete sign-off run exists
 | SLVT share | at most 25% of cells | 12.9% of placed cells | r04 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | `signoff run --only coverage,mutants`, ece93d0 |
 | Mutants | 26 of 30, 14 of 20 in control | passed both bars | same run |
+| Setup and hold after the clock tree (placement estimate) | met at SS and FF | -5.5 ps (TNS -0.078 ns) at SS, +10.0 ps at FF, 6,588 hold buffers | r05 |
+| Global route | no overflow | 0 overflow on M2 to M7; -30.7 ps at SS on port paths into clock-gate and scan enables | r06 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Routing, DRC, LVS, antennas | clean | not run yet | |
+| Routing, DRC, LVS, antennas | clean | detailed routing not converged in this revision | r06 |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -47,7 +51,9 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
-| `make ci` | The test command: all of the above, with the sign-off checks lock, design, bench, coverage and mutants |
+| `make cts`, `make route`, `make final`, `make views` | Clock tree, routing, GDS and the hand-off views |
+| `make check-scan`, `make check-xprop`, `make check-vt` | Scan shift through every chain, four-state reset simulation, SLVT share; each has a `-fault` target that must fail |
+| `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the early sign-off and every project check above with its fault target |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
 
