@@ -28,10 +28,10 @@ exists yet.
 | SLVT share | at most 25% of cells | 12.9% of placed cells | r04 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | `signoff run --only coverage,mutants`, ece93d0 |
 | Mutants | 26 of 30, 14 of 20 in control | passed both bars | same run |
-| Setup and hold after the clock tree (placement estimate) | met at SS and FF | -5.5 ps (TNS -0.078 ns) at SS, +10.0 ps at FF, 6,588 hold buffers | r05 |
-| Global route | no overflow | 0 overflow on M2 to M7; -30.7 ps at SS on port paths into clock-gate and scan enables | r06 |
+| Setup and hold after the clock tree (placement estimate) | met at SS and FF | -5.5 ps (TNS -0.078 ns) at SS, +10.0 ps at FF, 6,588 hold buffers | r05, c439a2c |
+| Global route | no overflow | 0 overflow on M2 to M7; -30.7 ps at SS on port paths into clock-gate and scan enables | r06, c439a2c |
 | Static IR drop | 3% per rail | not measured yet | |
-| Routing, DRC, LVS, antennas | clean | detailed routing not converged in this revision | r06 |
+| Routing, DRC, LVS, antennas | clean | detailed routing not converged in this revision | r06, c439a2c |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -71,3 +71,19 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `scripts/` | The project's own checks and the layout picture script |
 | `runs/` | Run table and one record for each run that decided something |
+
+## Known gaps
+
+- Six mutants survive the bench while both bars pass (sign-off mutants check at 37ec634): the test-mode gate of
+  an SRAM chip enable, bit 6 of the busy slice counter, a FIFO macro enabled while idle, the reset of a
+  quantizer row tag, the load condition of an inverse-transform component tag, and `apb_penable` stuck at 1,
+  which a protocol-compliant APB master cannot tell apart.
+- The forward and inverse transforms each carry a copy of the four-term compressor sum, and the quantizer and
+  dequantizer each a carry-save tree of the same form. Sharing them waits until the routed run is recorded on
+  the current RTL.
+- Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
+  Yosys elaborates it.
+- A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
+- Port paths into clock-gate and scan enables miss by up to 30.7 ps at global route (run r06): the clock gates are
+  clocked about 290 ps ahead of their registers, and the `scan_en` bound into the pclk flops counts from the clk
+  tree's mean arrival.
