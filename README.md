@@ -74,7 +74,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 
 ## Known gaps
 
-- Six mutants survive the bench while both bars pass (sign-off mutants check at 37ec634): the test-mode gate of
+- Six mutants survive the bench while both bars pass (sign-off mutants check at 8cc192d): the test-mode gate of
   an SRAM chip enable, bit 6 of the busy slice counter, a FIFO macro enabled while idle, the reset of a
   quantizer row tag, the load condition of an inverse-transform component tag, and `apb_penable` stuck at 1,
   which a protocol-compliant APB master cannot tell apart.
