@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/die_size.tcl flow/macros_pins.tcl flo
   flow/scan_chains.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/route.mk flow/post_global_route.tcl
+ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
 .PHONY: help synth floorplan place cts route final views signoff early check-floorplan check-floorplan-fault ci \

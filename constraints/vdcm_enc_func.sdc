@@ -9,6 +9,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Mission mode
+# Hold scan_en and test_mode at 0 because the tester drives them only in test, where both clocks run at the 10 ns
+# shift period; the shift mode times the scan paths. The SI hold checks do not depend on SE, so the flow still
+# repairs hold on every shift path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,8 +80,7 @@ set_input_delay {*}$clk_outside -max 273 $clk_test_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_test_inputs
 set_output_delay {*}$clk_outside -max 273 $clk_test_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_test_outputs
-# Chain 15 holds the pclk flops. scan_en keeps the clk budget only, and its paths into pclk flops fall under the
-# clk to pclk bound below.
+# Chain 15 holds the pclk flops.
 set_input_delay {*}$pclk_outside -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$pclk_outside -max 3000 [get_ports {scan_out[15]}]

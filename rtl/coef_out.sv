@@ -224,36 +224,41 @@ module coef_out
     end
   end
 
-  // Gate each entry on its own load
+  // Gate each entry on a superset of its load
+  // The gate enables come from registers only, so coef_ready, which arrives late from the port, never reaches a
+  // clock gate that is clocked ahead of its registers. coef_ready selects the data inside the gated entries.
   logic [2:0] entry_load;
+  logic [2:0] entry_enable;
   logic [2:0] entry_gclk;
 
   always_comb begin
     for (int i = 0; i < OUTPUT_DEPTH; i++) begin
       if (dequeue) entry_load[i] = i + 1 < int'(output_count) + int'(read_inflight);
       else entry_load[i] = read_inflight && (i == int'(output_count));
+      entry_enable[i] = (i + 1 < int'(output_count) + int'(read_inflight)) ||
+                        (read_inflight && (i == int'(output_count)));
     end
   end
 
   for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_entry
     clk_gate u_entry_gate (
       .clk     (clk),
-      .enable  (entry_load[i]),
+      .enable  (entry_enable[i]),
       .scan_en (scan_en),
       .gclk    (entry_gclk[i])
     );
   end
 
   always_ff @(posedge entry_gclk[0]) begin
-    buffer_head <= (dequeue && output_count >= 2'd2) ? buffer_second : read_data;
+    if (entry_load[0]) buffer_head <= (dequeue && output_count >= 2'd2) ? buffer_second : read_data;
   end
 
   always_ff @(posedge entry_gclk[1]) begin
-    buffer_second <= (dequeue && output_count == 2'd3) ? buffer_third : read_data;
+    if (entry_load[1]) buffer_second <= (dequeue && output_count == 2'd3) ? buffer_third : read_data;
   end
 
   always_ff @(posedge entry_gclk[2]) begin
-    buffer_third <= read_data;
+    if (entry_load[2]) buffer_third <= read_data;
   end
 
   // Report the end of each slice
