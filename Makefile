@@ -130,7 +130,11 @@ $(STAMPS)/views.done: $(STAMPS)/final.done
 views: $(STAMPS)/views.done
 
 # Full sign-off of the final database
+# Run the project's own checks on the final database first, then the sign-off command.
+FINAL_DB := $(RESULTS)/6_final.odb
 signoff: $(STAMPS)/final.done
+	$(MAKE) check-floorplan check-xprop
+	$(MAKE) check-scan check-vt CHECK_DB=$(FINAL_DB) CHECKS_DIR=build/checks_final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vdcm_enc -j 8
 
 # Early sign-off on the placed database

@@ -620,7 +620,11 @@ Clock gating
 
 The ``clk_gate`` wrapper holds one ICGx1_ASAP7_75t_R, with ENA on the stage valid and SE on
 ``scan_en``. Each stage bank that holds data has one gate, so idle cycles cost no clock power on the
-datapath. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the
+datapath. A gate's clock pin is reached ahead of its registers by the depth of the tree below
+it, so its enable has less than a cycle. The three output entries of the coefficient FIFO hold 104 flops
+each, and their gates were clocked about 290 ps early in run r06, which ``coef_ready`` could not meet
+after its 365 ps outside. These entries therefore open on their registered occupancy, and ``coef_ready``
+only selects the data inside them. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the
 register tree after it.
 
 Scan
@@ -638,7 +642,9 @@ unread and ties ``scan_out[15:0]`` low, and the flow stitches 16 chains by place
 
 In ``shift`` both clocks run at 10 ns, and ``scan_en`` = 1 and ``test_mode`` = 1 are held by case
 analysis. ``scan_en`` opens every clock gate, and ``test_mode`` keeps every SRAM chip enable low, so
-shift and capture neither read nor corrupt the memories. In ``func`` both pins are 0.
+shift and capture neither read nor corrupt the memories. In ``func`` both pins are 0, and the
+functional constraints hold them there by case analysis. The SI hold checks of the scan flops do not
+depend on SE, so the flow repairs hold on every shift path while it times the functional mode.
 
 
 Sizes and margins
@@ -755,6 +761,14 @@ Static IR drop
 
 The limit is 3% of 0.7 V, which is 21 mV on each rail. The analysis assumes 2.5 mW for every
 256x128 macro (3.6 mA) and 1 mW for every 128x64 macro (1.4 mA), 22 mW for the ten.
+
+The block is fed from the chip grid through the M9 straps, and the analysis places the supply only at
+the points where that grid will land, not along every strap. Until the package gives the bump map, the
+points are a 43.2 um array, four rows (y = 20.0, 63.2, 106.4 and 149.6 um) by seven columns, one point on
+every other M9 strap of each net. The VDD straps start 4.0 um and the VSS straps 6.0 um right of the core
+origin at 2.16 um and repeat every 21.6 um, so the VDD points sit at x = 6.96 + 43.2 k um and the VSS
+points 2 um to the right of them (k = 0 to 6). Each rail thus has 28 points. If the bump map gives other
+points, change the ``[power]`` sources of the sign-off configuration and repeat the drop analysis.
 
 Cell count
 ----------

@@ -1,6 +1,9 @@
 # Placement settings
 
 export PLACE_DENSITY = 0.58
+# Keep one site free beside every cell in detailed placement, because most routing markers of run r06 were
+# end-of-line keep-outs between M2 wires reaching the pins of abutting cells.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -1,6 +1,6 @@
 # Project checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_DB ?= $(or $(PLACED_DB),build/vdcm_enc/results/asap7/vdcm_enc/base/3_place.odb)
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-vt check-vt-fault
