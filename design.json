@@ -71,7 +71,8 @@
       "+test=reset_apb +seed=4",
       "+test=apb +seed=5",
       "+test=geometry",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=test_mode +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

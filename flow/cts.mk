@@ -1,9 +1,7 @@
 # Clock tree settings
 
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-# Balance the levels below the clock gates against the free branches, because in run r05 the register clock
-# latencies ranged from 226 to 557 ps at SS.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # Port budgets follow the built tree, so the flow reads the constraints again before it repairs timing.

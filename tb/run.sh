@@ -44,8 +44,9 @@ declare -A plusargs=(
   [apb]="+test=apb +seed=5"
   [geometry]="+test=geometry"
   [random]="+test=random +seed=7"
+  [test_mode]="+test=test_mode +seed=8"
 )
-order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb geometry random"
+order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb geometry random test_mode"
 tests=${*:-$order}
 for test in $tests; do
   [[ -n ${plusargs[$test]:-} ]] || { echo "unknown test $test (known: $order)"; exit 2; }

@@ -7,7 +7,7 @@ module vdcm_enc_tb;
   localparam int PIX_MAX = 65536;
   localparam int BLOCK_MAX = 16384;
   localparam int BEAT_MAX = BLOCK_MAX * 7;
-  localparam int SLICE_MAX = 64;
+  localparam int SLICE_MAX = 128;
   localparam real PCLK_PERIOD = 10.0;
   localparam real NEVER = 1.0e30;
 
@@ -134,6 +134,8 @@ module vdcm_enc_tb;
   int pix_stall_run = 0;
   int pix_accepted = 0;
   longint stream_start_cycle = 0;
+  int skip_begin = 0;
+  int skip_end = 0;
 
   // Timed reset changes, placed by an offset after the next rising edge
   longint now_ps = 0;
@@ -299,6 +301,77 @@ module vdcm_enc_tb;
     if (case_qp_over) $display("case %s holds raw QPs above 71", name);
   endtask
 
+  // Recut the case into one-block slices of 8x2, taken from the first block of each slice in turn
+  // Block (0, 0) has no neighbour whatever the width, so its record changes only in the last-block flag.
+  task automatic compose_first_blocks(input int count);
+    logic [67:0] beats [SLICE_MAX][8];
+    logic [8:0] qps [SLICE_MAX];
+    logic [107:0] records [SLICE_MAX][7];
+    int sources = slice_count;
+    if (count > SLICE_MAX) fail($sformatf("%0d one-block slices asked, the bench holds %0d", count, SLICE_MAX));
+
+    // Copy the first blocks with their flags set for a slice 8 pixels wide
+    for (int source = 0; source < sources; source++) begin
+      int line_beats = slice_width[source] / 2;
+      for (int j = 0; j < 8; j++) begin
+        beats[source][j] = pix_mem[slice_first_beat[source] + (j < 4 ? j : line_beats + j - 4)];
+        beats[source][j][64] = j == 0;
+        beats[source][j][60] = j == 3 || j == 7;
+      end
+      qps[source] = qp_mem[slice_first_block[source]];
+      for (int b = 0; b < 7; b++) records[source][b] = coef_mem[7 * slice_first_block[source] + b];
+      records[source][0][17] = 1'b1;
+    end
+
+    // Lay the slices out back to back
+    for (int k = 0; k < count; k++) begin
+      int source = k % sources;
+      for (int j = 0; j < 8; j++) pix_mem[8 * k + j] = beats[source][j];
+      qp_mem[k] = qps[source];
+      for (int b = 0; b < 7; b++) coef_mem[7 * k + b] = records[source][b];
+      slice_width[k] = 8;
+      slice_height[k] = 2;
+      slice_first_beat[k] = 8 * k;
+      slice_first_block[k] = k;
+    end
+    slice_count = count;
+    slice_first_beat[count] = 8 * count;
+    slice_first_block[count] = count;
+    total_pix_beats = 8 * count;
+    total_blocks = count;
+    total_coef_beats = 7 * count;
+    $display("case recut into %0d one-block slices of 8x2", count);
+  endtask
+
+  // Insert a line pair between the two of a slice, with the colours of the first inverted and QP 0
+  // Its records are counted but not compared.
+  task automatic compose_middle_row();
+    int row_beats = slice_width[0];
+    int row_blocks = slice_width[0] / 8;
+    if (slice_count != 1 || slice_height[0] != 4) fail("the middle row needs a case of one slice with two line pairs");
+
+    // Move the second line pair down, last entry first
+    for (int i = row_beats - 1; i >= 0; i--) pix_mem[2 * row_beats + i] = pix_mem[row_beats + i];
+    for (int b = row_blocks - 1; b >= 0; b--) qp_mem[2 * row_blocks + b] = qp_mem[row_blocks + b];
+    for (int i = 7 * row_blocks - 1; i >= 0; i--) coef_mem[14 * row_blocks + i] = coef_mem[7 * row_blocks + i];
+
+    // Fill the middle
+    for (int i = 0; i < row_beats; i++) pix_mem[row_beats + i] = {pix_mem[i][67:60], ~pix_mem[i][59:0]};
+    pix_mem[row_beats][64] = 1'b0;
+    for (int b = 0; b < row_blocks; b++) qp_mem[row_blocks + b] = '0;
+    for (int i = 0; i < 7 * row_blocks; i++) coef_mem[7 * row_blocks + i] = '0;
+    skip_begin = 7 * row_blocks;
+    skip_end = 14 * row_blocks;
+
+    slice_height[0] = 6;
+    total_pix_beats = 3 * row_beats;
+    total_blocks = 3 * row_blocks;
+    total_coef_beats = 21 * row_blocks;
+    slice_first_beat[1] = total_pix_beats;
+    slice_first_block[1] = total_blocks;
+    $display("case recut into one slice of %0dx6 with an inverted middle line pair", slice_width[0]);
+  endtask
+
   // Generate clocks and reset edges from one process
   // Every timed change comes from this process alone, because Verilator was seen to lose a clk edge for the
   // waiting processes when another delay ended at the same instant.
@@ -395,7 +468,7 @@ module vdcm_enc_tb;
     expected = coef_mem[coef_next][103:0];
     block = coef_next / 7;
     beat = coef_next % 7;
-    if (coef_data !== expected) begin
+    if (coef_data !== expected && (coef_next < skip_begin || coef_next >= skip_end)) begin
       first_bit = 0;
       while (first_bit < 103 && coef_data[first_bit] === expected[first_bit]) first_bit++;
       fail($sformatf("coefficient beat %0d (block %0d, %s, beat %0d): expected %026h got %026h, first difference in %s",
@@ -699,6 +772,39 @@ module vdcm_enc_tb;
     run_stream("narrow");
     check_status_idle(case_flags(), "narrow end");
     report_rate("narrow_cycles_per_block");
+    run_open_slices();
+  endtask
+
+  // Queue one-block slices behind a held output until the input stalls, with BUSY set over all of them
+  task automatic run_open_slices();
+    int open_slices = 0;
+    longint hold_start;
+    real go_time;
+    compose_first_blocks(SLICE_MAX);
+    apb_write(ADDR_WIDTH, 32'd8);
+    apb_write(ADDR_HEIGHT, 32'd2);
+    programmed_width = 8;
+    programmed_height = 2;
+
+    // Offer the first beat only once the new geometry is sure to apply
+    go_time = apb_last_end + 12.0 * PCLK_PERIOD + 12.0 * clk_period;
+    while ($realtime < go_time) @(posedge clk);
+
+    coef_hold = 1'b1;
+    start_stream(1'b0);
+    hold_start = cycle;
+    while (pix_stall_run < 200 && pix_next < pix_end) begin
+      @(posedge clk);
+      if (cycle - hold_start > 8000) fail("one-block slices neither taken nor back-pressured in 8000 cycles");
+    end
+    open_slices = (pix_next + 7) / 8;
+    $display("%0d one-block slices open with coef_ready held low, input %s", open_slices,
+             pix_next < pix_end ? "stalled" : "ended");
+    wait_status(STATUS_BUSY, STATUS_BUSY, "BUSY with one-block slices queued");
+
+    coef_hold = 1'b0;
+    wait_stream_done("one-block slices");
+    check_status_idle(case_flags(), "one-block slices end");
   endtask
 
   // Over 100 slots a full FIFO must drain at 9 beats a slot while blocks add 7, so 780 beats rule out a port
@@ -803,6 +909,45 @@ module vdcm_enc_tb;
     check_status_idle(case_flags(), "random end");
   endtask
 
+  // Code the middle line pair in test mode, where the memories are neither read nor written. Its reconstruction
+  // never reaches the row store, so the last line pair is predicted from the first, as in the case itself.
+  task automatic run_test_mode();
+    int row_beats = slice_width[0];
+    int row_blocks = slice_width[0] / 8;
+    program_slice(0);
+    set_enable(1'b1);
+    start_stream(1'b0);
+
+    // Code the first line pair
+    pix_end = row_beats;
+    qp_end = row_blocks;
+    wait (coef_next == 7 * row_blocks);
+    repeat (64) @(posedge clk);
+
+    // Code the middle line pair in test mode
+    @(negedge clk);
+    test_mode = 1'b1;
+    pix_end = 2 * row_beats;
+    qp_end = 2 * row_blocks;
+    wait (coef_next == 14 * row_blocks);
+    repeat (64) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    $display("middle line pair coded in test mode, %0d beats taken unchecked", 7 * row_blocks);
+
+    // Code the last line pair
+    pix_end = total_pix_beats;
+    qp_end = total_blocks;
+    wait_stream_done("test_mode");
+
+    // Reset the core before reading BUSY
+    // The FIFO words read in test mode were taken as record headers, so the slice count is undefined until then.
+    pix_end = 0;
+    qp_end = 0;
+    pulse_core_reset();
+    check_status_idle(32'h0, "test_mode end");
+  endtask
+
   task automatic run_reset_core();
     int passes = $urandom_range(8, 6);
     for (int k = 1; k < slice_count; k++)
@@ -870,6 +1015,7 @@ module vdcm_enc_tb;
     int height_out [8] = '{2, 2, 2, 6, 4096, 4096, 2, 4094};
     logic [11:0] unmapped [7] = '{12'h01c, 12'h020, 12'h100, 12'hffc, 12'h001, 12'h006, 12'h013};
     real enable_delay;
+    real clear_end;
 
     // Reset values
     apb_check(ADDR_CTRL, 32'h0, "CTRL reset value");
@@ -948,6 +1094,26 @@ module vdcm_enc_tb;
     wait_status(STATUS_FLAG_ERR, 32'h0, "FLAG_ERR after STATUS_CLR");
     apb_check(ADDR_STATUS, 32'h0, "STATUS after STATUS_CLR");
     $display("FLAG_ERR cleared");
+
+    // Send a clear over a quiet crossing, then drop pix_sof from the next slice once the clear is in the core
+    load_case(case_name);
+    pix_mem[0][64] = 1'b0;
+    pix_gap_pct = 0;
+    set_enable(1'b1);
+    repeat (20) @(posedge pclk);
+    start_stream(1'b0);
+    pix_end = 0;
+    apb_write(ADDR_STATUS_CLR, STATUS_FLAG_ERR);
+    clear_end = apb_last_end;
+    while ($realtime < clear_end + 2.0 * PCLK_PERIOD + 5.0 * clk_period) @(posedge clk);
+    pix_end = total_pix_beats;
+    wait (pix_next > 0);
+    $display("first beat without pix_sof taken %0.1f ns after the STATUS_CLR access phase", $realtime - clear_end);
+    wait_stream_done("apb flag event");
+    wait_status(STATUS_FLAG_ERR, STATUS_FLAG_ERR, "FLAG_ERR from a flag event after the clear");
+    apb_write(ADDR_STATUS_CLR, STATUS_FLAG_ERR);
+    wait_status(STATUS_FLAG_ERR, 32'h0, "FLAG_ERR after the second STATUS_CLR");
+    check_status_idle(case_flags(), "apb flag event end");
   endtask
 
   // Misplace three flags of the first line
@@ -980,6 +1146,7 @@ module vdcm_enc_tb;
         qp_gap_pct = 5;
         coef_stall_pct = 5;
       end
+      "test_mode": case_name = "reset";
       "reset_core": begin
         case_name = "reset";
         pix_gap_pct = 10;
@@ -994,6 +1161,7 @@ module vdcm_enc_tb;
     endcase
     load_case(case_name);
     if (test_name == "apb") misplace_flags();
+    if (test_name == "test_mode") compose_middle_row();
     cycle_limit = longint'(total_blocks) * 16 * 6 + 40000;
 
     // Reset both domains
@@ -1014,6 +1182,7 @@ module vdcm_enc_tb;
       "reset_apb": run_reset_apb();
       "apb": run_apb();
       "random": run_random();
+      "test_mode": run_test_mode();
       default: run_simple(test_name);
     endcase
 
