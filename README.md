@@ -47,7 +47,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | Command | What it does |
 |---|---|
 | `make model` | Checks the bit-exact model and its cases, and runs the line buffer's cycle-level model |
-| `make bench` | Builds the testbench with Verilator and runs its eleven runs |
+| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
@@ -74,16 +74,15 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 
 ## Known gaps
 
-- Six mutants survive the bench while both bars pass (sign-off mutants check at 8cc192d): the test-mode gate of
-  an SRAM chip enable, bit 6 of the busy slice counter, a FIFO macro enabled while idle, the reset of a
-  quantizer row tag, the load condition of an inverse-transform component tag, and `apb_penable` stuck at 1,
-  which a protocol-compliant APB master cannot tell apart.
+- Four mutants survive the bench while both bars pass (29 of 30, and 17 of 20 in control, at 5ffb291). None of
+  them can be seen at the ports. Bit 6 of the busy slice counter matters only with 64 slices open, and the core
+  accepts at most 22 one-block slices behind a held output. A FIFO macro enabled while idle only reads, and no
+  output takes the data. The quantizer's row tag without reset differs only in the cycle after reset, while its
+  valid bit is low. The inverse transform's component tag loaded on the wrong row keeps the value that the
+  other row of the same component loaded one cycle before.
 - The forward and inverse transforms each carry a copy of the four-term compressor sum, and the quantizer and
   dequantizer each a carry-save tree of the same form. Sharing them waits until the routed run is recorded on
   the current RTL.
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
 - A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
-- Port paths into clock-gate and scan enables miss by up to 30.7 ps at global route (run r06): the clock gates are
-  clocked about 290 ps ahead of their registers, and the `scan_en` bound into the pclk flops counts from the clk
-  tree's mean arrival.
