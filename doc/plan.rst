@@ -663,9 +663,7 @@ The core is a 1.6:1 rectangle with its long edges north and south, sized so that
 The ten macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 21.6) = 11,958 um2. With about 9,000 um2 of
 cells, A is some 46,600 um2, which gives about 273 x 171 um. These are the planned numbers. The
 floorplan script computes the outline from the measured synthesised area on every run, so the
-floorplan follows the RTL until it is frozen. In run r04 the synthesised area was 20,668 um2 with the
-macros (8,710 um2 of cells), and with the LEF outlines of the cells the die came out at
-278.42 x 173.88 um (1.601:1) at 45.04% starting utilisation.
+floorplan follows the RTL until it is frozen. The frozen figures are given under RTL freeze below.
 
 Stage budget
 ------------
@@ -774,11 +772,39 @@ Cell count
 ----------
 
 Logic is estimated at 50,000 cells. The specification's ``cells`` limit is 100,000, twice the
-estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells. Run r04
-synthesised 71,405 cells at four modes (69,225 without buffers and ties), with 10,238 flops and 56
-clock gates. Synthesis maps for delay against 600 ps, which costs cells; the comparison is in run
+estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells. Run r07
+synthesised 71,909 cells and 10 macros at four modes (69,641 cells without buffers and ties), with
+10,238 flops and 56 clock gates. Synthesis maps for delay against 600 ps, which costs cells; the comparison is in run
 r03a.
 SLVT cells are limited to 25% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1544f79, the last commit that changed ``rtl/``. Run r07 synthesised it
+with the synthesis settings and constraints of that commit, which later commits left unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Logic cells
+     - 71,909 (69,641 without buffers and ties)
+   * - Cell area, Liberty
+     - 8,756.6 um2
+   * - Cell area, LEF outlines
+     - 9,019.3 um2
+   * - Macro area
+     - 11,958.1 um2
+   * - Core at 45.01% starting utilisation
+     - 274.43 x 169.83 um
+   * - Die, long edges north and south
+     - 278.75 x 174.15 um (1.601:1)
+
+The die keeps a margin of eight rows (2.16 um) on every side of the core for the pins and the outer
+rails. After freeze, an RTL change needs a reason from a report, a review finding or a failing test,
+and the die outline stays as above.
 
 
 Floorplan
