@@ -7,8 +7,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup -repair_tns 10 -max_iterations 2000
 
 # Buffer the test inputs
-# The functional constraints hold scan_en and test_mode at 0, and neither buffer_ports nor repair_design touches
-# a constant net, so lift the case analysis while each port gets its buffer and scan_en a tree for slew and load.
+# The functional constraints hold scan_en and test_mode at 0, and buffer_ports skips a constant input, so lift the
+# case analysis while each port gets its buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach port_name {scan_en test_mode} {
@@ -17,9 +17,59 @@ foreach port_name {scan_en test_mode} {
   set pin_box [$bterm getBBox]
   set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu + 3.0}]
   set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
     -buffer_name ${port_name}_input -net_name ${port_name}_buffered
 }
+
+# Split a net's loads over a grid of buffers, one buffer for each bin and each 40 loads in it
+proc buffer_by_bins {block net master prefix bin_size} {
+  set bin [expr {$bin_size * [$block getDbUnitsPerMicron]}]
+  array set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend groups([expr {int($x / $bin)}],[expr {int($y / $bin)}]) $iterm
+  }
+  set count 0
+  set chunks {}
+  foreach key [lsort [array names groups]] {
+    for {set first 0} {$first < [llength $groups($key)]} {incr first 40} {
+      lappend chunks [lrange $groups($key) $first [expr {$first + 39}]]
+    }
+  }
+  foreach members $chunks {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set branch [odb::dbNet_create $block ${prefix}_$count]
+    set buffer [odb::dbInst_create $block $master ${prefix}_${count}_buffer]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# Build the scan enable tree
+# repair_design left scan_en as one net of 10,295 pins even with its case analysis lifted (run 8), so give it
+# leaf buffers on a 14 um grid and branch buffers on a 56 um grid by hand.
+set input_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net [[$input_buffer findITerm Y] getNet]
+set leaves [buffer_by_bins $block $enable_net [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] scan_en_leaf 14.0]
+set branches [buffer_by_bins $block $enable_net [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_en_branch 56.0]
+puts "place_repair: scan_en tree of $branches branch and $leaves leaf buffers"
+
+# Repair slew and load with the test inputs free, then hold them again
 repair_design
 foreach port_name {scan_en test_mode} {
   set_case_analysis 0 [get_ports $port_name]
