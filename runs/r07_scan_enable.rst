@@ -64,3 +64,31 @@ one net from the port. The placement hook now lifts the case analysis while it g
 run 7 placement inserted 158 buffers in 7 nets and left each port driving one pin.
 
 Not checked: detailed routing and everything after it, which run 8 takes up.
+
+Run 8
+-----
+
+Run 8 repeated the flow with the placement hook that lifted the case analysis, inserted a buffer at each test
+input and called ``repair_design``. The buffers went in, but ``repair_design`` left the enable as one net of
+10,295 pins, and global routing again stopped in its antenna check on that net. Up to then the run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+   * - Placed setup, SS (placement estimate)
+     - -7.0 ps, TNS -0.036 ns
+   * - Setup after the tree and repair, SS
+     - -13.5 ps, TNS -0.148 ns
+   * - Hold buffers inserted after the tree
+     - 10,192
+   * - Setup after global route repair, SS
+     - -1.4 ps
+   * - Overflow
+     - 0
+
+The hook now builds the tree itself. It splits the enable's loads over bins of 14 um with at most 40 loads each,
+gives every bin a BUFx6f leaf buffer, and feeds the leaves from BUFx12f branch buffers on bins of 56 um. Tried on
+the run 7 placement, the largest signal net then had 111 pins, and the slowest leaf switched its 40 loads in
+about 100 ps at SS.

@@ -8,3 +8,4 @@ r04,full RTL,3_place,0.004,0.000,-0.015,,,21716,r04_ci_sequence.rst
 r05,full RTL,4_cts,-0.005,-0.078,0.010,,,23240,r05_clock_tree.rst
 r06,full RTL,5_1_grt (detailed route stopped in its second pass),-0.031,-2.588,0.008,0,23770,23315,r06_routing.rst
 r07,RTL 1544f79,5_1_grt (stopped in the antenna check on an unbuffered scan_en),-0.013,-0.067,0.009,0,,,r07_scan_enable.rst
+r08,RTL 1544f79,5_1_grt (stopped in the antenna check; scan_en still one net),-0.001,,0.010,0,,,r07_scan_enable.rst
