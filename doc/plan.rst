@@ -646,6 +646,12 @@ shift and capture neither read nor corrupt the memories. In ``func`` both pins a
 functional constraints hold them there by case analysis. The SI hold checks of the scan flops do not
 depend on SE, so the flow repairs hold on every shift path while it times the functional mode.
 
+Because both pins are constant in every mode, no repair step of the flow buffers them. The placement
+hook gives each an input buffer and builds the ``scan_en`` tree itself, with one leaf buffer for every
+14 um bin and every 40 loads in it, and branch buffers on 56 um bins. No mode times a change of
+``scan_en`` between shift and capture. At the 10 ns test period the tree's insertion delay, some 600 ps at SS
+in the placement estimate, leaves a wide margin, but no sign-off check measures it.
+
 
 Sizes and margins
 =================
