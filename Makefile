@@ -159,6 +159,7 @@ ci: model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	tclsh flow/check_logs.tcl $(LOGS) $(REPORTS)
+	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only equiv --out build/signoff_equiv_place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-vt check-vt-fault check-xprop check-xprop-fault check-scan check-scan-fault

@@ -201,7 +201,10 @@ proc scan_out_input {index} {
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set net [$bterm getNet]
   set input ""
+  # Walk back only over nets that feed nothing but the port or the buffer found before, because a buffer
+  # whose input net also drives logic belongs to the function, and moving its input would rewire the logic.
   while {![missing $net] && [set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+    if {[$net getITermCount] + [llength [$net getBTerms]] > 2} break
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
   }

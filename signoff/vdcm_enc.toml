@@ -5,9 +5,13 @@ design = "design.json"
 # Give every tool four times its usual time-out, because the flat layout holds about 80,000 cells and ten SRAMs.
 patience = 4
 
+# The database defaults to the final one. CI reads the placed one (-D stage=3_place) for equivalence only.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/vdcm_enc/results/asap7/vdcm_enc/base/1_2_yosys.v"
-odb = "build/vdcm_enc/results/asap7/vdcm_enc/base/6_final.odb"
+odb = "build/vdcm_enc/results/asap7/vdcm_enc/base/$stage.odb"
 gds = "build/vdcm_enc/results/asap7/vdcm_enc/base/6_final.gds"
 
 # Modes
@@ -37,6 +41,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches sixteen chains after placement"
 
+# Unused register bits
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[19]",
+  "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[27]", "apb_prdata[29]",
+  "apb_prdata[31]"]
+reason = "read data bits that no register of the map holds, which read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]"]
+reason = "write data bits above the widest writable field, WIDTH and HEIGHT at 13 bits, which every register ignores"
+
 # Crossings
 
 [[crossing]]
@@ -64,12 +85,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "raw resets from outside pins, each into its own two-flop reset synchroniser"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchroniser flops take scan data, so the raw resets reach nothing"
 
 # Power
 # First guess at the supply feed, until the package gives the bump map: a 43.2 um array of points on the M9 straps,

@@ -53,7 +53,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
 | `make cts`, `make route`, `make final`, `make views` | Clock tree, routing, GDS and the hand-off views |
 | `make check-scan`, `make check-xprop`, `make check-vt` | Scan shift through every chain, four-state reset simulation, SLVT share; each has a `-fault` target that must fail |
-| `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the early sign-off and every project check above with its fault target |
+| `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the equivalence of the placed netlist with the synthesised one, the early sign-off and every project check above with its fault target |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
 
