@@ -2,7 +2,8 @@ First routed database
 =====================
 
 Run 9 took the frozen RTL (commit 1544f79) through the whole flow with the hand-built ``scan_en`` tree, on eight
-threads. It is the first run to reach a routed database and GDS.
+threads. It did not reach a routed database: its netlist turned out to be rewired in placement, and
+detailed routing was stopped.
 
 Clock tree and global route
 ---------------------------
@@ -58,3 +59,43 @@ rewired netlist fails before routing starts.
 The other logic findings were a stale crossing entry for the shift mode, which the crossings check does not
 search, and 13 constant read-data bits and 19 unread write-data bits of the APB port. The configuration now
 lists the port bits under ``[[allow]]`` with their reason and no longer has the shift entry.
+
+Detailed route
+--------------
+
+Pin access took 13 s, against 7 min 44 s in run 6. The first pass took 39 min 36 s on eight threads (5 h 0 min
+of processor time, 29.5 GB at peak) and left 18,623 markers, a fifth fewer than run 6, with fewer on M2:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18623.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             21      0   3581      0   2158      0    582      0    188      0     76      0     17
+   Short                0      1   1253     44    249     10    300     17    220      4     66      9     14
+   eolKeepOut           0      0   5394      0    423      0    566      0     96      0     36      0      6
+
+The second pass was at 13,644 markers after 14 minutes when the run was stopped, because the netlist it routed
+was wrong. The router's passes cost about the same time as in run 6, so the relief on M2 lowered the marker count
+but not the time a pass takes. A routed database thus needs about one hour up to global route and two to three
+hours of detailed routing on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - Run 9
+   * - Pin access at detailed route
+     - 7 min 44 s
+     - 13 s
+   * - First pass, markers
+     - 23,770
+     - 18,623
+   * - First pass, time on eight threads
+     - 37 min 49 s
+     - 39 min 36 s
+   * - M2 end-of-line keep-out markers after the first pass
+     - 7,059
+     - 5,394
+
+Not checked: detailed routing to the end, antennas, fill, GDS and every layout and timing check of the sign-off.

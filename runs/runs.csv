@@ -9,3 +9,4 @@ r05,full RTL,4_cts,-0.005,-0.078,0.010,,,23240,r05_clock_tree.rst
 r06,full RTL,5_1_grt (detailed route stopped in its second pass),-0.031,-2.588,0.008,0,23770,23315,r06_routing.rst
 r07,RTL 1544f79,5_1_grt (stopped in the antenna check on an unbuffered scan_en),-0.013,-0.067,0.009,0,,,r07_scan_enable.rst
 r08,RTL 1544f79,5_1_grt (stopped in the antenna check; scan_en still one net),-0.001,,0.010,0,,,r07_scan_enable.rst
+r09,RTL 1544f79,5_2_route (stopped in the second pass; placement rewired the netlist),-0.059,-0.476,0.003,0,18623,,r09_routed.rst
