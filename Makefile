@@ -32,10 +32,10 @@ CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
-.PHONY: help synth floorplan place cts route final views signoff early check-floorplan check-floorplan-fault ci \
+.PHONY: help synth floorplan place cts grt route final views signoff early check-floorplan check-floorplan-fault ci \
   clean-flow FORCE
 help:
-	@echo "targets: model bench synth floorplan place cts route final views signoff early check-floorplan"
+	@echo "targets: model bench synth floorplan place cts grt route final views signoff early check-floorplan"
 	@echo "         check-floorplan-fault ci clean-flow"
 
 # Content stamps
@@ -95,10 +95,15 @@ cts: $(STAMPS)/cts.done
 
 # Routing
 # Global routing ends the target when it overflows or misses setup by more than its limit (post_global_route.tcl),
-# so detailed routing never starts on a database that cannot close.
-$(STAMPS)/route.done: $(STAMPS)/route.hash
+# so detailed routing never starts on a database that cannot close. Detailed routing has a stamp of its own, so
+# that a stopped run starts again from the global route database.
+$(STAMPS)/grt.done: $(STAMPS)/route.hash
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
+	@touch $@
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 route: $(STAMPS)/route.done

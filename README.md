@@ -8,30 +8,35 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 
 ![Placed layout](doc/vdcm_enc_placed.png)
 
-The picture shows the placed design of run r04 (SRAM row along the south edge, coefficient FIFO at the east
-edge, supply straps above M3 hidden). It was drawn by `scripts/layout_picture.py` from the placed DEF.
+The picture shows the placed design of run r10 at commit 8d1f96c (SRAM row along the south edge, coefficient
+FIFO at the east edge, supply straps above M3 hidden). It was drawn by `scripts/layout_picture.py` from a DEF
+written from the placed database.
 
-The design is not signed off. The clock tree is built and global routing has no overflow, but detailed
-routing had not converged when this revision was recorded, so no routed database, GDS or complete sign-off run
-exists yet.
+The design is not signed off, and no routed database or GDS exists yet. The RTL is frozen at 1544f79 (see RTL
+freeze in the design plan). Run r09 reached detailed routing, but the sign-off equivalence check then showed
+that the chain stitch in placement had rewired some functional nets. The stitch is corrected, and the placed
+netlist of commit 8d1f96c is proved equal to the synthesised one. Detailed routing of this design takes two to
+three hours on eight threads (run r09), so the next full run goes from synthesis to GDS and then through a
+complete sign-off run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | bench workload run, `signoff run --only bench`, ece93d0 |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps, placed slack no worse than -45 ps | +3.7 ps, TNS 0 (ideal clocks) | r04, ece93d0 (RTL) and 71ed5b3 (flow) |
-| Hold at FF | met | -14.8 ps before the clock tree (repaired after it) | r04 |
-| Logic cells | about 50,000; sign-off allows 150,000 | 71,405 synthesised (69,225 without buffers and ties) | r04 synthesis, 71ed5b3 |
-| Macro area | 11,958 um2 | 11,958 um2 | r04 |
-| Outline | 1.6:1, 45% starting utilisation | 278.42 x 173.88 um (1.601:1), 45.04% | r04 |
-| SLVT share | at most 25% of cells | 12.9% of placed cells | r04 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | `signoff run --only coverage,mutants`, ece93d0 |
-| Mutants | 26 of 30, 14 of 20 in control | passed both bars | same run |
-| Setup and hold after the clock tree (placement estimate) | met at SS and FF | -5.5 ps (TNS -0.078 ns) at SS, +10.0 ps at FF, 6,588 hold buffers | r05, c439a2c |
-| Global route | no overflow | 0 overflow on M2 to M7; -30.7 ps at SS on port paths into clock-gate and scan enables | r06, c439a2c |
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | `signoff run --only bench`, 20c41e0 |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -5.9 ps, TNS -0.024 ns, placed (ideal clocks) | r10 placement, 8d1f96c |
+| Hold at FF | met | -14.6 ps before the clock tree (repaired after it) | r10 placement, 8d1f96c |
+| Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties) | r07 synthesis, 1544f79 |
+| Macro area | 11,958 um2 | 11,958.1 um2 | r07 synthesis, 1544f79 |
+| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01% | r07 floorplan, 1544f79 |
+| SLVT share | at most 25% of cells | 11.4% of placed cells | `make check-vt` in CI, 5ffb291 |
+| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | `signoff run --only coverage`, 20c41e0 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff run --only mutants`, 20c41e0 |
+| Placed netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | placement of 8d1f96c |
+| Setup and hold after the clock tree (placement estimate) | met at SS and FF | +0.01 ps at SS, +10.0 ps at FF, 5,285 hold buffers | r09, 1810e7e |
+| Global route | no overflow | 0 overflow on M2 to M7; -59.3 ps at SS after legalisation | r09, 1810e7e |
+| Routing, DRC, LVS, antennas | clean | not routed; first detailed pass left 18,623 markers | r09, 1810e7e |
 | Static IR drop | 3% per rail | not measured yet | |
-| Routing, DRC, LVS, antennas | clean | detailed routing not converged in this revision | r06, c439a2c |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -51,7 +56,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
-| `make cts`, `make route`, `make final`, `make views` | Clock tree, routing, GDS and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make final`, `make views` | Clock tree, global routing, detailed routing, GDS and the hand-off views |
 | `make check-scan`, `make check-xprop`, `make check-vt` | Scan shift through every chain, four-state reset simulation, SLVT share; each has a `-fault` target that must fail |
 | `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the equivalence of the placed netlist with the synthesised one, the early sign-off and every project check above with its fault target |
 
@@ -81,8 +86,11 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   valid bit is low. The inverse transform's component tag loaded on the wrong row keeps the value that the
   other row of the same component loaded one cycle before.
 - The forward and inverse transforms each carry a copy of the four-term compressor sum, and the quantizer and
-  dequantizer each a carry-save tree of the same form. Sharing them waits until the routed run is recorded on
-  the current RTL.
+  dequantizer each a carry-save tree of the same form. They were left as they are at RTL freeze.
+- No mode times a change of `scan_en` between shift and capture, because both modes hold it constant. Its tree
+  takes some 600 ps at SS in the placement estimate, against the 10 ns test period.
+- The sign-off equivalence, structure and crossings checks have run on placed and globally routed databases
+  only. Gate-level simulation, the layout, power and timing checks have not run on a routed database.
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
 - A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
