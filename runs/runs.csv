@@ -10,3 +10,4 @@ r06,full RTL,5_1_grt (detailed route stopped in its second pass),-0.031,-2.588,0
 r07,RTL 1544f79,5_1_grt (stopped in the antenna check on an unbuffered scan_en),-0.013,-0.067,0.009,0,,,r07_scan_enable.rst
 r08,RTL 1544f79,5_1_grt (stopped in the antenna check; scan_en still one net),-0.001,,0.010,0,,,r07_scan_enable.rst
 r09,RTL 1544f79,5_2_route (stopped in the second pass; placement rewired the netlist),-0.059,-0.476,0.003,0,18623,,r09_routed.rst
+r10,RTL 1544f79,5_1_grt (detailed route stopped at the end of the session; logic checks pass but rtl),-0.021,-0.244,0.001,0,,,r10_corrected_stitch.rst

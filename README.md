@@ -14,10 +14,11 @@ written from the placed database.
 
 The design is not signed off, and no routed database or GDS exists yet. The RTL is frozen at 1544f79 (see RTL
 freeze in the design plan). Run r09 reached detailed routing, but the sign-off equivalence check then showed
-that the chain stitch in placement had rewired some functional nets. The stitch is corrected, and the placed
-netlist of commit 8d1f96c is proved equal to the synthesised one. Detailed routing of this design takes two to
-three hours on eight threads (run r09), so the next full run goes from synthesis to GDS and then through a
-complete sign-off run.
+that the chain stitch in placement had rewired some functional nets. With the stitch corrected (8d1f96c), run
+r10 reached global routing with no overflow and -20.6 ps of setup at SS, and its netlist passes the sign-off's
+equivalence, gate-level simulation, structure and crossings checks. Detailed routing of this design takes two
+to three hours on eight threads (run r09), so the next full run goes on from the global route database to GDS
+and then through a complete sign-off run.
 
 ## Targets and results
 
@@ -29,12 +30,13 @@ complete sign-off run.
 | Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties) | r07 synthesis, 1544f79 |
 | Macro area | 11,958 um2 | 11,958.1 um2 | r07 synthesis, 1544f79 |
 | Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01% | r07 floorplan, 1544f79 |
-| SLVT share | at most 25% of cells | 11.4% of placed cells | `make check-vt` in CI, 5ffb291 |
+| SLVT share | at most 25% of cells | 11.4% of placed cells (8,401 of 73,821) | `make check-vt` in CI, 20c41e0 |
 | Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | `signoff run --only coverage`, 20c41e0 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff run --only mutants`, 20c41e0 |
-| Placed netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | placement of 8d1f96c |
-| Setup and hold after the clock tree (placement estimate) | met at SS and FF | +0.01 ps at SS, +10.0 ps at FF, 5,285 hold buffers | r09, 1810e7e |
-| Global route | no overflow | 0 overflow on M2 to M7; -59.3 ps at SS after legalisation | r09, 1810e7e |
+| Layout netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r10 global route, 8d1f96c |
+| Setup and hold after the clock tree (placement estimate) | met at SS and FF | +0.41 ps at SS, +10.0 ps at FF, 5,150 hold buffers | r10, 8d1f96c |
+| Global route | no overflow | 0 overflow on M2 to M7; -20.6 ps at SS (TNS -0.24 ns) and +1.4 ps at FF after legalisation | r10, 8d1f96c |
+| Gate-level simulation of the layout netlist | every bench run passes | 24 of 24 (synthesised and global route netlists, four starts each) | r10 global route, 8d1f96c |
 | Routing, DRC, LVS, antennas | clean | not routed; first detailed pass left 18,623 markers | r09, 1810e7e |
 | Static IR drop | 3% per rail | not measured yet | |
 
@@ -89,8 +91,11 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   dequantizer each a carry-save tree of the same form. They were left as they are at RTL freeze.
 - No mode times a change of `scan_en` between shift and capture, because both modes hold it constant. Its tree
   takes some 600 ps at SS in the placement estimate, against the 10 ns test period.
-- The sign-off equivalence, structure and crossings checks have run on placed and globally routed databases
-  only. Gate-level simulation, the layout, power and timing checks have not run on a routed database.
+- The sign-off's logic checks have run on the global route database only, and the layout, power and timing
+  checks on no routed database. The `rtl` check fails there on the next states of 486 registers and on 102 macro
+  inputs, while it proves all 413 outputs equal to the RTL. 310 registers of the RTL and 407 of the netlist
+  found no partner in it (two-dimensional arrays such as `u_quant.level10`), which may explain the failing
+  points. This is not settled (run r10).
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
 - A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
