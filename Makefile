@@ -30,12 +30,13 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/die_size.tcl flow/macros_pins.tcl flo
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+ECO_INPUTS := flow/eco_route.tcl flow/layer_rc.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
-.PHONY: help synth floorplan place cts grt route final views signoff early check-floorplan check-floorplan-fault ci \
+.PHONY: help synth floorplan place cts grt route eco final views signoff early check-floorplan check-floorplan-fault ci \
   clean-flow FORCE
 help:
-	@echo "targets: model bench synth floorplan place cts grt route final views signoff early check-floorplan"
+	@echo "targets: model bench synth floorplan place cts grt route eco final views signoff early check-floorplan"
 	@echo "         check-floorplan-fault ci clean-flow"
 
 # Content stamps
@@ -61,8 +62,11 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 	$(call update_hash,$(STAMPS)/cts.hash $(ROUTE_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	$(call update_hash,$(STAMPS)/route.hash $(FINAL_INPUTS))
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	$(call update_hash,$(STAMPS)/route.hash $(ECO_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	$(call update_hash,$(STAMPS)/eco.hash $(FINAL_INPUTS))
 
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -107,6 +111,19 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 route: $(STAMPS)/route.done
+
+# Timing repair on the routed database, as a scripted stage: it reads the filled routed database with its sign-off
+# parasitics and writes the 5_route.odb that the final stage reads, so a rerun starts again from the routed result.
+ECO_PARASITICS := $(WORK)/eco_parasitics
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(LOGS)/5_4_eco.log
+	signoff run $(SIGNOFF_CONFIG) -D stage=5_3_fillcell --only parasitics --out $(ECO_PARASITICS) -j 4
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics
+	@# The flow's run target pipes the log through tee, which hides the exit status: look for the last line.
+	@grep -q '^eco_route: written' $(LOGS)/5_4_eco.log || { echo "eco: stage did not finish"; exit 1; }
+	@touch $@
+eco: $(STAMPS)/eco.done
 
 # Final database and GDS
 $(STAMPS)/final.done: $(STAMPS)/final.hash

@@ -769,9 +769,11 @@ The limit is 3% of 0.7 V, which is 21 mV on each rail. The analysis assumes 2.5 
 The block is fed from the chip grid through the M9 straps, and the analysis places the supply only at
 the points where that grid will land, not along every strap. Until the package gives the bump map, the
 points are a 43.2 um array, four rows (y = 20.0, 63.2, 106.4 and 149.6 um) by seven columns, one point on
-every other M9 strap of each net. The VDD straps start 4.0 um and the VSS straps 6.0 um right of the core
-origin at 2.16 um and repeat every 21.6 um, so the VDD points sit at x = 6.96 + 43.2 k um and the VSS
-points 2 um to the right of them (k = 0 to 6). Each rail thus has 28 points. If the bump map gives other
+every other M9 strap of each net. The centre lines of the VSS straps start 4.0 um and those of the VDD
+straps 6.0 um right of the core origin at 2.16 um, and both repeat every 21.6 um. The VSS points
+therefore sit at x = 6.16 + 43.2 k um and the VDD points 2 um to the right of them (k = 0 to 6), and each
+rail has 28 points. The points of run r11 had the two nets swapped and stood on the edges of the other
+net's straps, and the drop analysis stopped there. If the bump map gives other
 points, change the ``[power]`` sources of the sign-off configuration and repeat the drop analysis.
 
 Cell count
@@ -879,6 +881,16 @@ One flat level
 The design is one flat level. The flat timing, crossings and IR drop of the sign-off run are
 therefore the design's own, and no budget is shared out between levels. The whole 21 mV per rail
 belongs to this block.
+
+
+Repair after routing
+====================
+
+Setup, hold and slew misses that remain on the routed database are repaired there by a scripted stage
+(``make eco``), not by a new placement. The stage reads the sign-off's own extraction of the filled routed
+database at SS and FF, lifts the case analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs
+setup and hold with 5 ps of margin, legalises, destroys the wires of every net on a new, moved or resized cell
+and routes them again incrementally. The final stage then reads its result. Run r12 is the first such repair.
 
 
 ECO readiness

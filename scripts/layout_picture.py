@@ -15,6 +15,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--routed", action="store_true", help="show signal metal up to M7, hide M8 and M9")
     args = parser.parse_args()
 
     # Collect the kit's technology, cell and macro views
@@ -48,8 +49,10 @@ def main():
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
     view.add_missing_layers()
 
-    # Hide the supply straps above M3 so that the cells and macros show
+    # Hide the supply straps above M3 so that the cells and macros show, or only M8 and M9 for a routed design
     hidden = ("M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "Pad")
+    if args.routed:
+        hidden = ("M8", "M9", "V7", "V8", "Pad")
     layers = view.begin_layers()
     while not layers.at_end():
         props = layers.current()

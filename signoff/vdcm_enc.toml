@@ -88,25 +88,25 @@ reason = "raw resets from outside pins, each into its own two-flop reset synchro
 
 # Power
 # First guess at the supply feed, until the package gives the bump map: a 43.2 um array of points on the M9 straps,
-# one on every other strap of each net. The straps start 4.0 um (VDD) and 6.0 um (VSS) right of the core origin at
-# 2.16 um and repeat every 21.6 um, and each point sits on a strap centre line.
+# one on every other strap of each net. The strap centre lines start 4.0 um (VSS) and 6.0 um (VDD) right of the
+# core origin at 2.16 um and repeat every 21.6 um, and each point sits on a centre line.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 6.96, 20.0], ["M9", 6.96, 63.2], ["M9", 6.96, 106.4], ["M9", 6.96, 149.6],
-  ["M9", 50.16, 20.0], ["M9", 50.16, 63.2], ["M9", 50.16, 106.4], ["M9", 50.16, 149.6],
-  ["M9", 93.36, 20.0], ["M9", 93.36, 63.2], ["M9", 93.36, 106.4], ["M9", 93.36, 149.6],
-  ["M9", 136.56, 20.0], ["M9", 136.56, 63.2], ["M9", 136.56, 106.4], ["M9", 136.56, 149.6],
-  ["M9", 179.76, 20.0], ["M9", 179.76, 63.2], ["M9", 179.76, 106.4], ["M9", 179.76, 149.6],
-  ["M9", 222.96, 20.0], ["M9", 222.96, 63.2], ["M9", 222.96, 106.4], ["M9", 222.96, 149.6],
-  ["M9", 266.16, 20.0], ["M9", 266.16, 63.2], ["M9", 266.16, 106.4], ["M9", 266.16, 149.6],
+  ["M9", 8.16, 20.0], ["M9", 8.16, 63.2], ["M9", 8.16, 106.4], ["M9", 8.16, 149.6],
+  ["M9", 51.36, 20.0], ["M9", 51.36, 63.2], ["M9", 51.36, 106.4], ["M9", 51.36, 149.6],
+  ["M9", 94.56, 20.0], ["M9", 94.56, 63.2], ["M9", 94.56, 106.4], ["M9", 94.56, 149.6],
+  ["M9", 137.76, 20.0], ["M9", 137.76, 63.2], ["M9", 137.76, 106.4], ["M9", 137.76, 149.6],
+  ["M9", 180.96, 20.0], ["M9", 180.96, 63.2], ["M9", 180.96, 106.4], ["M9", 180.96, 149.6],
+  ["M9", 224.16, 20.0], ["M9", 224.16, 63.2], ["M9", 224.16, 106.4], ["M9", 224.16, 149.6],
+  ["M9", 267.36, 20.0], ["M9", 267.36, 63.2], ["M9", 267.36, 106.4], ["M9", 267.36, 149.6],
 ]
 sources.VSS = [
-  ["M9", 8.96, 20.0], ["M9", 8.96, 63.2], ["M9", 8.96, 106.4], ["M9", 8.96, 149.6],
-  ["M9", 52.16, 20.0], ["M9", 52.16, 63.2], ["M9", 52.16, 106.4], ["M9", 52.16, 149.6],
-  ["M9", 95.36, 20.0], ["M9", 95.36, 63.2], ["M9", 95.36, 106.4], ["M9", 95.36, 149.6],
-  ["M9", 138.56, 20.0], ["M9", 138.56, 63.2], ["M9", 138.56, 106.4], ["M9", 138.56, 149.6],
-  ["M9", 181.76, 20.0], ["M9", 181.76, 63.2], ["M9", 181.76, 106.4], ["M9", 181.76, 149.6],
-  ["M9", 224.96, 20.0], ["M9", 224.96, 63.2], ["M9", 224.96, 106.4], ["M9", 224.96, 149.6],
-  ["M9", 268.16, 20.0], ["M9", 268.16, 63.2], ["M9", 268.16, 106.4], ["M9", 268.16, 149.6],
+  ["M9", 6.16, 20.0], ["M9", 6.16, 63.2], ["M9", 6.16, 106.4], ["M9", 6.16, 149.6],
+  ["M9", 49.36, 20.0], ["M9", 49.36, 63.2], ["M9", 49.36, 106.4], ["M9", 49.36, 149.6],
+  ["M9", 92.56, 20.0], ["M9", 92.56, 63.2], ["M9", 92.56, 106.4], ["M9", 92.56, 149.6],
+  ["M9", 135.76, 20.0], ["M9", 135.76, 63.2], ["M9", 135.76, 106.4], ["M9", 135.76, 149.6],
+  ["M9", 178.96, 20.0], ["M9", 178.96, 63.2], ["M9", 178.96, 106.4], ["M9", 178.96, 149.6],
+  ["M9", 222.16, 20.0], ["M9", 222.16, 63.2], ["M9", 222.16, 106.4], ["M9", 222.16, 149.6],
+  ["M9", 265.36, 20.0], ["M9", 265.36, 63.2], ["M9", 265.36, 106.4], ["M9", 265.36, 149.6],
 ]

@@ -1,0 +1,146 @@
+# Timing repair on the routed database
+#
+# Reads the filled, routed database (5_3_fillcell.odb) with the sign-off extraction of it, and repairs slew,
+# setup and hold where they are missed: fillers out, incremental global route, repair, legalisation, the wires of
+# every net whose pins changed or moved destroyed, incremental global route closed, detailed route, fillers back.
+# Writes 5_route.odb, which the final stage reads, and a report of the slack before and after. With nothing to
+# repair it writes the database unchanged. Run through the flow's 'run' target, so that the platform's settings
+# are those of the other stages.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_DIR)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+
+# Margins above zero, because rerouted nets move by a few picoseconds once extracted again
+set setup_margin 5
+set hold_margin 5
+
+set ::report $::env(REPORTS_DIR)/5_4_eco.rpt
+file delete -force $::report
+set block [ord::get_db_block]
+
+# Read the sign-off parasitics of each corner
+proc read_signoff_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$name.spef
+  }
+}
+
+# Extract the repaired wires with the flow's rules, for the report after repair
+proc extract_repaired {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Count slew and capacitance misses with the test ports free
+proc electrical_misses {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $misses
+}
+
+proc eco_report {tag} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco_route: $tag: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+  set out [open $::report a]
+  puts $out "== $tag: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+  close $out
+  report_tns -max >> $::report
+  report_tns -min >> $::report
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+    >> $::report
+  report_checks -path_delay min -group_path_count 3 >> $::report
+  return [list $setup $hold]
+}
+
+read_signoff_parasitics
+lassign [eco_report "routed, sign-off parasitics, before repair"] setup hold
+set electrical [electrical_misses]
+puts "eco_route: $electrical slew and capacitance misses with scan_en and test_mode free"
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "eco_route: no setup or hold miss; the routed database is written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "eco_route: written"
+  exit
+}
+
+# Note every cell's place and master, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair slew with the test ports free, because no repair step buffers a net that case analysis holds constant
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+if {$setup < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of each signal net on a new, moved or resized cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco_route: $changed cells new, moved or resized; wires of $destroyed nets destroyed"
+set out [open $::report a]
+puts $out "== repair: $changed cells new, moved or resized; wires of $destroyed nets destroyed"
+close $out
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the rerouted nets once
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "eco_route: the repaired design has unrouted nets"
+}
+
+extract_repaired
+eco_report "routed, flow extraction, after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco_route: written"

@@ -6,39 +6,39 @@ component block from its reconstructed neighbours, transforms and quantizes the 
 the entropy coder, one block every 16 cycles of a 1.1 GHz clock. It is implemented flat on ASAP7 with
 OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-bit pass-through bus crosses it.
 
-![Placed layout](doc/vdcm_enc_placed.png)
+![Routed layout](doc/vdcm_enc_routed.png)
 
-The picture shows the placed design of run r10 at commit 8d1f96c (SRAM row along the south edge, coefficient
-FIFO at the east edge, supply straps above M3 hidden). It was drawn by `scripts/layout_picture.py` from a DEF
-written from the placed database.
+The picture shows the routed design of run r11 (SRAM row along the south edge, coefficient FIFO at the east
+edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from
+the final DEF.
 
-The design is not signed off, and no routed database or GDS exists yet. The RTL is frozen at 1544f79 (see RTL
-freeze in the design plan). Run r09 reached detailed routing, but the sign-off equivalence check then showed
-that the chain stitch in placement had rewired some functional nets. With the stitch corrected (8d1f96c), run
-r10 reached global routing with no overflow and -20.6 ps of setup at SS, and its netlist passes the sign-off's
-equivalence, gate-level simulation, structure and crossings checks. Detailed routing of this design takes two
-to three hours on eight threads (run r09), so the next full run goes on from the global route database to GDS
-and then through a complete sign-off run.
+The design is routed and streamed to GDS, and it is not signed off. The RTL is frozen at 1544f79 (see RTL
+freeze in the design plan). Run r11 routed the global route database of run r10 clean and went through one
+complete sign-off run in both modes at SS, TT and FF. Routing, DRC, LVS, equivalence, gate-level simulation,
+crossings, power and the bench checks pass. Setup at SS, hold, the `scan_en` slew, two clock tree figures, the
+drop analysis and the `rtl` check failed, and each miss is listed in `signoff/pending` with its figure and
+cause. Run r12 is the timing repair on the routed database (`make eco`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | `signoff run --only bench`, 20c41e0 |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -5.9 ps, TNS -0.024 ns, placed (ideal clocks) | r10 placement, 8d1f96c |
-| Hold at FF | met | -14.6 ps before the clock tree (repaired after it) | r10 placement, 8d1f96c |
-| Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties) | r07 synthesis, 1544f79 |
-| Macro area | 11,958 um2 | 11,958.1 um2 | r07 synthesis, 1544f79 |
-| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01% | r07 floorplan, 1544f79 |
-| SLVT share | at most 25% of cells | 11.4% of placed cells (8,401 of 73,821) | `make check-vt` in CI, 20c41e0 |
-| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | `signoff run --only coverage`, 20c41e0 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff run --only mutants`, 20c41e0 |
-| Layout netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r10 global route, 8d1f96c |
-| Setup and hold after the clock tree (placement estimate) | met at SS and FF | +0.41 ps at SS, +10.0 ps at FF, 5,150 hold buffers | r10, 8d1f96c |
-| Global route | no overflow | 0 overflow on M2 to M7; -20.6 ps at SS (TNS -0.24 ns) and +1.4 ps at FF after legalisation | r10, 8d1f96c |
-| Gate-level simulation of the layout netlist | every bench run passes | 24 of 24 (synthesised and global route netlists, four starts each) | r10 global route, 8d1f96c |
-| Routing, DRC, LVS, antennas | clean | not routed; first detailed pass left 18,623 markers | r09, 1810e7e |
-| Static IR drop | 3% per rail | not measured yet | |
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r11 sign-off (bench), RTL 1544f79 |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -76.5 ps, 10 endpoints, TNS -0.376 ns | r11 sign-off, flow 8d1f96c |
+| Hold at SS, TT and FF | met | -17.3 ps at FF, 20 `pix_data` input endpoints | r11 sign-off, flow 8d1f96c |
+| Clock tree | port skew within 5% of the period, sharp edges | port skew 46.8 ps (limit 45.5), clock slew 112.8 ps at TT (limit 60) on ten registers | r11 sign-off, flow 8d1f96c |
+| Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties), 86,182 placed | r07 synthesis, r11, 1544f79 |
+| Macro area | 11,958 um2 | 11,958.1 um2 | r11 sign-off, 1544f79 |
+| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01%; 49.9% after routing | r07 floorplan, r11 sign-off |
+| SLVT share | at most 25% of cells | 10.77% of the final cells (9,286 of 86,182) | `make check-vt` on the r11 database |
+| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | r11 sign-off, RTL 1544f79 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | r11 sign-off, RTL 1544f79 |
+| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r11 sign-off |
+| Final netlist equal to the RTL | proved | 413 of 413 outputs proved; 486 registers' next states differ (register names, see Known gaps); passes with the synthesis hook at global route | r11 sign-off; r13 global route |
+| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 (synthesised and final netlists, four starts each) | r11 sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; the kit has no antenna rules for the sign-off, the router's check found 0 | r11 sign-off |
+| Static IR drop | 3% per rail | not measured: the feed points of r11 were on the wrong straps | r11 sign-off |
+| Power on the bench workload | | 73.5 mW at TT, of which 53.0 mW in the macros | r11 sign-off |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -58,8 +58,9 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make final`, `make views` | Clock tree, global routing, detailed routing, GDS and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | Clock tree, global routing, detailed routing, timing repair on the routed database with its sign-off parasitics, GDS and the hand-off views |
 | `make check-scan`, `make check-xprop`, `make check-vt` | Scan shift through every chain, four-state reset simulation, SLVT share; each has a `-fault` target that must fail |
+| `make signoff` | The project's checks on the final database, then the complete sign-off run (add `--record` by hand for a recorded run) |
 | `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the equivalence of the placed netlist with the synthesised one, the early sign-off and every project check above with its fault target |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
@@ -91,11 +92,12 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   dequantizer each a carry-save tree of the same form. They were left as they are at RTL freeze.
 - No mode times a change of `scan_en` between shift and capture, because both modes hold it constant. Its tree
   takes some 600 ps at SS in the placement estimate, against the 10 ns test period.
-- The sign-off's logic checks have run on the global route database only, and the layout, power and timing
-  checks on no routed database. The `rtl` check fails there on the next states of 486 registers and on 102 macro
-  inputs, while it proves all 413 outputs equal to the RTL. 310 registers of the RTL and 407 of the netlist
-  found no partner in it (two-dimensional arrays such as `u_quant.level10`), which may explain the failing
-  points. This is not settled (run r10).
+- The `rtl` check fails on the database of run r11 (486 registers' next states, 102 macro inputs), while it
+  proves all 413 outputs equal to the RTL. Synthesis widens register arrays that are written whole into wide
+  words, which renames their flops, and it resolves the X of the quantizer's out-of-range QP table reads into
+  constant and merged flops. The hook `flow/synth_canonicalize.tcl` prevents both, and the check passed with it on
+  the global route netlist of run r13, but no routed database has it yet.
+- The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
 - A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
