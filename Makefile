@@ -24,7 +24,7 @@ ORFS_VARS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) WORK_H
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS)
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/vdcm_enc_func.sdc flow/config.mk flow/synth.mk
+SYNTH_INPUTS := $(RTL_FILES) constraints/vdcm_enc_func.sdc flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/die_size.tcl flow/macros_pins.tcl flow/grid_plan.tcl flow/scan_swap.tcl \
   flow/scan_chains.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl

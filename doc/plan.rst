@@ -783,7 +783,8 @@ Logic is estimated at 50,000 cells. The specification's ``cells`` limit is 100,0
 estimate, and the sign-off size check allows 1.5 times that, 150,000 synthesised logic cells. Run r07
 synthesised 71,909 cells and 10 macros at four modes (69,641 cells without buffers and ties), with
 10,238 flops and 56 clock gates. Synthesis maps for delay against 600 ps, which costs cells; the comparison is in run
-r03a.
+r03a. With the synthesis hook that keeps register names (run r13), the same RTL gives 71,796 cells and the same
+outline.
 SLVT cells are limited to 25% of the cells.
 
 RTL freeze

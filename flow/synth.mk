@@ -10,3 +10,7 @@ export SYNTH_ARGS = -noabc
 # where the default script at 600 ps still missed by 75 ps.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 600
+
+# Map register arrays to word flip-flops and tie undefined bits to 0 as the RTL is read, so that the logic check
+# against the RTL can pair every register.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
