@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Margins above zero, because rerouted nets move by a few picoseconds once extracted again
 set setup_margin 5

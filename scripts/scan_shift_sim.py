@@ -8,7 +8,8 @@ import sys
 
 CHAIN_COUNT = 16
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
-FEEDTHROUGH = re.compile(r"^(BUF|INV)\w*_ASAP7_75t_(R|L|SL)$")
+# Follow the kit's HB delay buffers too, because hold repair can place them on a chain
+FEEDTHROUGH = re.compile(r"^(BUF|INV|HB\d)\w*_ASAP7_75t_(R|L|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)?\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", re.M)
