@@ -3,8 +3,8 @@ Routed design and first complete sign-off run
 
 Run 11 went on from the global route database of run 10 (RTL 1544f79, flow 8d1f96c) through detailed routing,
 fill and stream-out on eight threads (``make final``), and then through one complete sign-off run in both modes
-at SS, TT and FF (``signoff run signoff/vdcm_enc.toml --record``, eight cores). The recorded figures are in
-``runs/signoff.csv``.
+at SS, TT and FF (``signoff run signoff/vdcm_enc.toml --record``, eight cores). Its recorded figures stood in
+``runs/signoff.csv`` until run 12 recorded its own.
 
 Detailed routing
 ----------------
@@ -64,7 +64,9 @@ Each failure and its cause:
   clocked up to 47 ps before the mean arrival, against 45 ps.
 - The IR drop analysis stopped because the feed points of the configuration had the two nets swapped (the
   points stood on the edges of the other net's straps). The points now sit on the strap centre lines (see
-  Static IR drop in the design plan), so this run has no drop figure.
+  Static IR drop in the design plan). With them, ``signoff run --only power,ir`` on the same database gave
+  3.06% on VDD (21.4 mV at ``output764``, a pass-through output buffer at (147.0, 2.4) um in the channel
+  between the macros) and 2.70% on VSS (18.9 mV at the FIFO macro ``u_coef_out.u_ram[1]``), against 3%.
 - The ``rtl`` check fails on 486 registers' next states and 102 macro inputs, as on the global route
   netlist of run 10, while all 413 outputs are proved equal to the RTL.
 
@@ -91,4 +93,4 @@ tried on the same RTL in a separate build folder. The rtl check on that synthesi
 7 items (10,715 of 10,725 registers proved, the rest over 64 random runs), for 71,806 cells against
 71,919. The hook changes the netlist, so it needs a new run from synthesis. Run 13 took it to global route.
 
-Not checked here: the drop analysis. The repair on the routed database is run 12.
+The repair on the routed database is run 12.

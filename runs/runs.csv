@@ -11,3 +11,6 @@ r07,RTL 1544f79,5_1_grt (stopped in the antenna check on an unbuffered scan_en),
 r08,RTL 1544f79,5_1_grt (stopped in the antenna check; scan_en still one net),-0.001,,0.010,0,,,r07_scan_enable.rst
 r09,RTL 1544f79,5_2_route (stopped in the second pass; placement rewired the netlist),-0.059,-0.476,0.003,0,18623,,r09_routed.rst
 r10,RTL 1544f79,5_1_grt (detailed route stopped at the end of the session; logic checks pass but rtl),-0.021,-0.244,0.001,0,,,r10_corrected_stitch.rst
+r11,RTL 1544f79,6_final (GDS; complete sign-off run: fails rtl ir slack clocks electrical),-0.076,-0.376,-0.017,0,0,23066,r11_routed_signoff.rst
+r12,RTL 1544f79,6_final after the repair stage (recorded sign-off run: fails routing drc lvs rtl ir slack clocks electrical),-0.022,-0.069,-0.005,0,30155,23073,r12_routed_repair.rst
+r13,RTL 1544f79 with the synthesis hook,5_1_grt (four threads; logic checks rtl equiv pass),-0.056,-0.504,-0.012,0,,,r13_register_names.rst

@@ -13,20 +13,22 @@ edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/
 the final DEF.
 
 The design is routed and streamed to GDS, and it is not signed off. The RTL is frozen at 1544f79 (see RTL
-freeze in the design plan). Run r11 routed the global route database of run r10 clean and went through one
+freeze in the design plan). Run r11 routed the global route database of run r10 clean and went through a
 complete sign-off run in both modes at SS, TT and FF. Routing, DRC, LVS, equivalence, gate-level simulation,
-crossings, power and the bench checks pass. Setup at SS, hold, the `scan_en` slew, two clock tree figures, the
-drop analysis and the `rtl` check failed, and each miss is listed in `signoff/pending` with its figure and
-cause. Run r12 is the timing repair on the routed database (`make eco`).
+crossings, power and the bench checks passed, and setup at SS (-76.5 ps), hold, the `scan_en` slew, two clock
+tree figures, the `rtl` check and the drop analysis failed. Run r12 repaired the routed database (`make eco`)
+and went through the recorded sign-off run: setup rose to -22.5 ps and hold to -4.8 ps, but the repaired
+database breaks routing rules that run r11 kept, and its GDS lost nine M2 wires. Every miss of run r12 is listed in `signoff/pending`
+with its figure and cause. The next full run starts from synthesis, with the hook that keeps register names.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r11 sign-off (bench), RTL 1544f79 |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -76.5 ps, 10 endpoints, TNS -0.376 ns | r11 sign-off, flow 8d1f96c |
-| Hold at SS, TT and FF | met | -17.3 ps at FF, 20 `pix_data` input endpoints | r11 sign-off, flow 8d1f96c |
-| Clock tree | port skew within 5% of the period, sharp edges | port skew 46.8 ps (limit 45.5), clock slew 112.8 ps at TT (limit 60) on ten registers | r11 sign-off, flow 8d1f96c |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -22.5 ps, 5 endpoints (-76.5 ps before the repair, r11) | r12 sign-off, flow 2f10861 |
+| Hold at SS, TT and FF | met | -4.8 ps at FF, 3 `pix_data` input endpoints (-17.3 ps in r11) | r12 sign-off, flow 2f10861 |
+| Clock tree | port skew within 5% of the period, sharp edges | port skew 46.5 ps (limit 45.5), clock slew 112.4 ps at TT (limit 60) on ten registers | r12 sign-off |
 | Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties), 86,182 placed | r07 synthesis, r11, 1544f79 |
 | Macro area | 11,958 um2 | 11,958.1 um2 | r11 sign-off, 1544f79 |
 | Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01%; 49.9% after routing | r07 floorplan, r11 sign-off |
@@ -36,8 +38,8 @@ cause. Run r12 is the timing repair on the routed database (`make eco`).
 | Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r11 sign-off |
 | Final netlist equal to the RTL | proved | 413 of 413 outputs proved; 486 registers' next states differ (register names, see Known gaps); passes with the synthesis hook at global route | r11 sign-off; r13 global route |
 | Gate-level simulation of the final netlist | every bench run passes | 24 of 24 (synthesised and final netlists, four starts each) | r11 sign-off |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; the kit has no antenna rules for the sign-off, the router's check found 0 | r11 sign-off |
-| Static IR drop | 3% per rail | not measured: the feed points of r11 were on the wrong straps | r11 sign-off |
+| Routing, DRC, LVS, antennas | clean | r11: routing, DRC and LVS pass. r12: 30,155 routing rule markers, 9 M2 wires missing from the GDS, 4 DRC rules broken in the sampled windows. The kit has no antenna rules for the sign-off, and the router's check found 0 | r11 and r12 sign-off |
+| Static IR drop | 3% per rail | VDD 3.06% (21.4 mV, at the pass-through output buffers on the south edge), VSS 2.70% | r12 sign-off |
 | Power on the bench workload | | 73.5 mW at TT, of which 53.0 mW in the macros | r11 sign-off |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
