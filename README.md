@@ -99,6 +99,10 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   words, which renames their flops, and it resolves the X of the quantizer's out-of-range QP table reads into
   constant and merged flops. The hook `flow/synth_canonicalize.tcl` prevents both, and the check passed with it on
   the global route netlist of run r13, but no routed database has it yet.
+- The repair stage (`make eco`) left 30,155 routing rule markers and DRC markers on the database of run r12,
+  although its detailed route reported none, and the stream-out of that database dropped nine M2 wires. The
+  cause is not found, so the stage's result must be checked by the sign-off before it is handed off. Its
+  incremental detailed route also reroutes the whole die (1 h 28 min in run r12).
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
