@@ -18,8 +18,9 @@ complete sign-off run in both modes at SS, TT and FF. Routing, DRC, LVS, equival
 crossings, power and the bench checks passed, and setup at SS (-76.5 ps), hold, the `scan_en` slew, two clock
 tree figures, the `rtl` check and the drop analysis failed. Run r12 repaired the routed database (`make eco`)
 and went through the recorded sign-off run: setup rose to -22.5 ps and hold to -4.8 ps, but the repaired
-database breaks routing rules that run r11 kept, and its GDS lost nine M2 wires. Every miss of run r12 is listed in `signoff/pending`
-with its figure and cause. The next full run starts from synthesis, with the hook that keeps register names.
+database breaks routing rules that run r11 kept, and its GDS lost nine M2 wires. Every miss of run r12 is
+listed in `signoff/pending` with its figure and cause. The next full run starts from synthesis, with the hook
+that keeps register names.
 
 ## Targets and results
 
