@@ -62,12 +62,18 @@ proc buffer_by_bins {block net master prefix bin_size} {
 
 # Build the scan enable tree
 # repair_design left scan_en as one net of 10,295 pins even with its case analysis lifted (run 8), so give it
-# leaf buffers on a 14 um grid and branch buffers on a 56 um grid by hand.
+# leaf buffers on a 14 um grid and branch buffers on a 56 um grid by hand. Two more levels, on 112 and 140 um
+# grids, keep every net of the tree within about 300 um of wire, because in run 11 one net from the port buffer
+# to the sixteen branch buffers spanned the die and gave them 0.92 ns of slew at SS.
 set input_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 set enable_net [[$input_buffer findITerm Y] getNet]
-set leaves [buffer_by_bins $block $enable_net [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] scan_en_leaf 14.0]
-set branches [buffer_by_bins $block $enable_net [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_en_branch 56.0]
-puts "place_repair: scan_en tree of $branches branch and $leaves leaf buffers"
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set leaves [buffer_by_bins $block $enable_net $leaf_master scan_en_leaf 14.0]
+set branches [buffer_by_bins $block $enable_net $branch_master scan_en_branch 56.0]
+set trunks [buffer_by_bins $block $enable_net $branch_master scan_en_trunk 112.0]
+set roots [buffer_by_bins $block $enable_net $branch_master scan_en_root 140.0]
+puts "place_repair: scan_en tree of $roots root, $trunks trunk, $branches branch and $leaves leaf buffers"
 
 # Repair slew and load with the test inputs free, then hold them again
 repair_design

@@ -154,8 +154,15 @@ module predictor #(
       launch_age <= {launch_age[4:0], launch};
   end
 
-  assign prep_comp = {launch_age[5], launch_age[3], launch_age[1]};
-  assign prep_load = |prep_comp;
+  assign prep_load = |{launch_age[5], launch_age[3], launch_age[1]};
+
+  // Copy the component select beside the neighbour multiplexers
+  // Synthesis merges the launch counter with the colour stage's equal one at the west edge, so the selects of
+  // 700 multiplexer inputs would hang on a far register. The copy has no reset, which keeps it apart. It differs
+  // from the counter only in the first cycle of a reset, when the gate above is closed.
+  always_ff @(posedge clk) begin
+    prep_comp <= {launch_age[4], launch_age[2], launch_age[0]};
+  end
 
   clk_gate u_gate_prep (
     .clk     (clk),
