@@ -130,6 +130,92 @@ The last column names the testbench run or flow run that covers each case.
        the retained settings, and ``presetn`` alone disables the core after the slice in progress.
      - reset_core, reset_apb
 
+ECO revisions
+=============
+
+The plan with the two change orders was reviewed in the same way, by a reviewer who had no part in it
+and was given only the requirements and the changed plan. Findings E1 to E8 come from that review.
+The offset arithmetic, the split of AC and chroma positions, the crossing latencies, the seven flops,
+the stitching rules and the ``eco1`` estimate were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two writes of 1 to 0x014 (or 0x010), the second while the first transfer is in flight. Read as
+       written, a transfer starts only when the registers differ from what was sent, so the second
+       clear is lost, or a later CTRL write carries it and clears a flag that nobody asked to clear.
+     - Serious
+     - The text was wrong, not the base RTL, which already sends clears so (simulation of
+       ``apb_regs``). The plan now states the rule: a pending clear always starts a transfer, moves
+       into the shadow at the start and is zeroed there, and is left out of the comparison. Writes of
+       1 during a transfer merge into one clear, sent next.
+     - eco2 flag runs (back-to-back writes to 0x010 and 0x014)
+   * - E2
+     - The ``eco2`` budget was low: a rebuilt clamp test costs 10 to 12 cells a sample, and each
+       sample has two clamp selects. Tracing the netlist of run r12 showed worse: samples 0 to 6 of
+       row 0 are not reconstructed at all, because synthesis removed them with the unread clamp bits.
+       A netlist patch cannot see their clamps, and blocks 3 and 19 of ``eco_clamp`` clamp only there.
+     - Serious
+     - The base RTL keeps the 16 clamp bits with a keep attribute from run r15 on, so every sample is
+       reconstructed in the netlist (2,150 more cells). The patch then takes its event from the D nets
+       of those flops, about 30 to 35 cells added.
+     - eco1/eco2 sign-off, eco2 flag runs on the ``eco2`` netlist with ``eco_clamp``
+   * - E3
+     - ``rst_n`` held low for 3 cycles gives a core reset of 2.7 ns, which a level synchroniser in
+       ``pclk`` misses most of the time. The core would keep its reset settings, and ``pix_ready``
+       would never rise.
+     - Serious
+     - The text was incomplete, not the base RTL. The core holds a ``loaded`` level from its reset to
+       the next captured transfer, and it returns to ``pclk`` beside the acknowledge, so the push
+       follows a reset of any length. The plan now says so.
+     - reset_core (core resets of 3 to 8 cycles)
+   * - E4
+     - The flag or the clear-pulse flop is placed on a leaf behind a stage ``clk_gate``. The testbench
+       clears while the pipeline is idle and the gate closed, so the clear is never clocked in.
+     - Minor
+     - The event, flag and clear-pulse flops sit on leaves of the free clock. ``pclk`` has no gate,
+       and the patch adds none.
+     - eco2 flag runs on the ``eco2`` netlist
+   * - E5
+     - The Algorithm section, the stage table and the ECO readiness table still gave one offset per
+       component row, a DC offset signal of its own and a clamp bit per sample, which the netlist of
+       run r12 does not have.
+     - Minor
+     - The lines now describe the netlist: offsets loaded once a block, AC and DC registers merged,
+       clamp bits removed and 9 of 16 samples reconstructed.
+     - eco1 rounding run, eco1/eco2 sign-off
+   * - E6
+     - The event is registered one cycle before the clear pulse, so the clear removes a clamp that
+       software could never have read, which contradicts the reason given for "set wins". The ports
+       cannot produce "the same cycle" either.
+     - Minor
+     - The reason is deleted, and the interface gives port windows for the flag and the STATUS bits.
+       A clamp or flag event before the write's access phase ends is cleared, one at least 10
+       ``pclk`` + 13 ``clk`` cycles later sets the bit again, and one in between can go either way.
+     - eco2 flag runs
+   * - E7
+     - After ``presetn`` a read returned "the flag" only if its synchroniser has no reset, and the drop
+       rule named an internal event, the clear reaching the core by edge k+1.
+     - Minor
+     - The synchronisers have no reset, and both documents say so. The drop rule is given at the
+       ports: with no transfer in flight, a write ending at edge k-2 or earlier is applied, at k-1
+       either way, and at k dropped.
+     - eco2 flag runs, reset_apb
+   * - E8
+     - The budget counted added cells, but acceptance counts every cell touched, and the negative
+       offset changes in 11 bits above bit 13, not 12.
+     - Minor
+     - The plan counts touched cells, repair buffers included. ``eco1`` is about 70 added and at most
+       about 110 touched.
+     - eco1/eco2 sign-off
+
 Line buffer free list
 =====================
 

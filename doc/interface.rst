@@ -481,8 +481,10 @@ STATUS_CLR (0x010)
      -
      - Writing 1 clears STATUS.QP_RANGE
 
-The clear is sent to the core as a request with the settings (see Settings reaching the core). The
-cleared bit shows in STATUS within 3 ``pclk`` cycles after the request has reached the core.
+The clear is sent to the core as a request with the settings (see Settings reaching the core). A
+read of STATUS returns the cleared bit when its access phase begins at least 5 ``pclk`` + 5 ``clk``
+cycles after the write's access phase ended, or 13 ``pclk`` + 13 ``clk`` cycles when a transfer was in
+flight, unless the bit is set again in between (see Requests that meet).
 
 CLAMP_FLAG (0x014)
 ------------------
@@ -502,6 +504,7 @@ CLAMP_FLAG (0x014)
 
 In the ``eco2`` revision bit 0 is a sticky flag, set when any reconstructed sample of a coded block
 clamps, and writing 1 to it clears it.
+Section ECO revision gives its timing and what each reset does to it.
 
 ID (0x018)
 ----------
@@ -528,6 +531,12 @@ ends, when no earlier transfer is in flight. A setting that gates a port shows t
 cycles later (``pix_ready`` after CTRL.ENABLE). A transfer already in flight is completed first, which
 adds at most 8 ``pclk`` + 8 ``clk`` cycles. If you want a write to apply to a given slice, complete it
 at least 12 ``pclk`` + 12 ``clk`` cycles before that slice's first beat is offered.
+
+No transfer is in flight when no write to CTRL, WIDTH, HEIGHT, STATUS_CLR or CLAMP_FLAG has ended its
+access phase, and neither reset has been asserted, in the 20 ``pclk`` + 20 ``clk`` cycles before. A
+write of 1 to a clear bit goes to the core with exactly one transfer. If a transfer is in flight, the
+clear goes with the next one, and further writes of 1 before that transfer starts merge into the same
+clear.
 
 
 Resets
@@ -561,9 +570,9 @@ a transfer can take place at edge m+1.
      - The APB registers
      - The core's state, including a slice in progress, the FIFO and the sticky status bits
    * - After the reset
-     - The APB registers are sent to the core again. With ENABLE retained at 1, ``pix_ready`` is 1 at
-       most 16 ``pclk`` + 16 ``clk`` cycles after edge m. The next beat accepted is the first beat of
-       a slice, and the next QP accepted is that of its first block.
+     - The APB registers are sent to the core again, however short the reset. With ENABLE retained at
+       1, ``pix_ready`` is 1 at most 16 ``pclk`` + 16 ``clk`` cycles after edge m. The next beat
+       accepted is the first beat of a slice, and the next QP accepted is that of its first block.
      - The reset values are sent to the core, which sees ENABLE at 0. A slice whose first beat was
        accepted is completed, with all its beats offered, and no new slice starts.
 
@@ -586,8 +595,13 @@ Requests that meet
    * - Writes to one register in consecutive transfers
      - The last value is sent, and the core keeps it. An earlier value can reach the core first and
        be captured by a slice that starts in between.
-   * - A STATUS_CLR request and a new flag event in the same ``clk`` cycle
-     - The set wins, so an event is never lost. An event in a later cycle sets the bit again.
+   * - A write of 1 to STATUS_CLR and a new flag event close together
+     - An event accepted at its port before the write's access phase ends is cleared. An event
+       accepted at least 10 ``pclk`` + 13 ``clk`` cycles after that point sets the bit again. An
+       event in between can leave the bit at either value. The events are a beat with a misplaced
+       or missing flag for FLAG_ERR, and a QP above 71 for QP_RANGE.
+   * - Writes of 1 to STATUS_CLR or CLAMP_FLAG while a transfer is in flight
+     - They merge into one clear, which the next transfer sends.
    * - A write and a read of the coefficient FIFO in one cycle
      - The write goes first and the read waits. A block's seven writes and seven reads take 14 of the
        16 port cycles of a slot, and the other 2 serve reads.
@@ -612,3 +626,131 @@ run at 10 ns. ``scan_en`` selects the scan path of every flop and opens every cl
 ``test_mode`` holds every SRAM chip enable low, so the memories are neither read nor written. The
 flow stitches 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, so
 the chains exist only in the netlist after scan insertion.
+
+
+ECO revision
+============
+
+The block is delivered in two revisions, the base and the ECO revision. The ECO revision holds both
+change orders: ``eco1`` changes the quantizer's rounding of chroma levels, and ``eco2`` adds the clamp
+flag on top of ``eco1``. ``eco1`` alone is a step on the way and is built and verified as well. The ports
+and the timing of every port are the same in all revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Revision
+     - Levels
+     - CLAMP_FLAG
+   * - base
+     - As in the vdcm_enc design plan, section Algorithm
+     - Reads 0, writes ignored
+   * - ``eco1``
+     - Chroma AC levels rounded with a sixth of the step
+     - Reads 0, writes ignored
+   * - ``eco2``
+     - As in ``eco1``
+     - Sticky clamp flag, write 1 to clear
+
+Levels
+------
+
+In ``eco1`` and ``eco2`` the AC levels of Co and Cg are rounded with an offset of a sixth of the
+quantizer step instead of a third (vdcm_enc design plan, section ECO revisions). A chroma AC level can
+therefore be one smaller in magnitude than in the base revision. Because the reconstructed samples
+change with it, the later Co and Cg levels and modes of the slice can differ too. Luma levels, luma
+modes, the QP field and the slice flags of a record are the same in every revision, and so is the
+chroma DC level of a block whose prediction did not change.
+
+CLAMP_FLAG in eco2
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 54
+
+   * - Offset
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x014
+     - [0]
+     - R, W1C
+     - 0
+     - CLAMP. Sticky. Set when a reconstructed sample of a coded block clamps. Writing 1 clears it.
+   * - 0x014
+     - [31:1]
+     - R
+     - 0
+     - Read 0, writes ignored
+
+A block clamps when ``P + d`` of any of its 48 samples lies outside the component's limits (vdcm_enc
+design plan, section Inverse transform and reconstruction). A write with bit 0 at 1 requests a clear,
+and a write with bit 0 at 0 changes nothing. Neither a read nor a write of CLAMP_FLAG gives an error,
+and a read does not clear the flag.
+
+The flag is held in the core, on ``clk``, like the sticky STATUS bits. Its value reaches the APB side
+through a two-flop synchroniser without reset, so a read lags the core by 2 to 3 ``pclk`` cycles, and
+a clear travels to the core as a clear request with the settings (see Settings reaching the core).
+The timing below is what you can rely on at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Timing
+   * - A clamping block is coded
+     - A read whose access phase begins at least 3 ``pclk`` cycles after the block's first beat is
+       first offered returns 1. This holds if every write of 1 to CLAMP_FLAG ended its access phase at
+       least 10 ``pclk`` + 13 ``clk`` cycles before the block's QP was accepted, and ``rst_n`` was not
+       asserted from then to the read.
+   * - A write of 1 to CLAMP_FLAG
+     - A read returns 0 when its access phase begins at least 5 ``pclk`` + 5 ``clk`` cycles after the
+       write's access phase ended, or 13 ``pclk`` + 13 ``clk`` cycles when a transfer was in flight.
+       This holds if every clamping block whose QP was accepted before the read's access phase began
+       had its first beat offered before the write's access phase ended. A read whose access phase
+       begins at most 3 ``pclk`` cycles after the write's access phase ended does not see the clear.
+   * - A clamping block and a write of 1 close together
+     - A block whose first beat is first offered before the write's access phase ends is cleared. A
+       block whose QP is accepted at least 10 ``pclk`` + 13 ``clk`` cycles after that point sets the
+       flag again. A block in between can leave the flag at either value.
+   * - Writes of 1 while a transfer is in flight
+     - They merge into one clear, which the next transfer sends, as for STATUS_CLR.
+
+A block clamps after its launch, which never comes before its QP, and before its first beat is
+offered. A testbench can therefore set, read, clear and set the flag again on clamping blocks with
+clean blocks between them. It holds back the QP of the next clamping block, reads 1 at least 3
+``pclk`` cycles after the first beat of the clamping block, writes 1, reads 0 at least 13 ``pclk`` +
+13 ``clk`` cycles after the write, and only then sends the next clamping block's QP.
+
+Each reset acts on the flag as follows (edges k and m as in Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Flag
+     - Cleared at edge k+1 and held at 0 until the reset ends
+     - Kept, because it is held in the core
+   * - Clear request
+     - A write of 1 near the reset has no effect beyond the reset's own clear. A clear not yet sent
+       goes to the core with the transfer that follows the reset, before any slice can start.
+     - With no transfer in flight, a write of 1 whose access phase ends at edge k-2 or earlier is
+       applied, one that ends at edge k-1 can go either way, and one that ends at edge k is dropped.
+       With a transfer in flight, a write that ends at least 10 ``pclk`` + 12 ``clk`` cycles before
+       edge k is applied. Write it again after the reset if you are not sure.
+   * - First access after the reset
+     - The APB side was not reset. A read whose access phase begins in the first ``pclk`` cycle after
+       edge m can still return 1, because the 0 takes 2 to 3 ``pclk`` cycles to cross the
+       synchroniser. A read whose access phase begins at least 3 ``pclk`` cycles after edge k+1 returns 0
+       until a block clamps again.
+     - An access that waited through the reset completes in the first cycle after edge m. A read
+       returns 0 whatever the flag, because its read data was registered during the reset, and a write
+       of 1 is taken as a clear request. The synchroniser has no reset, so a read whose setup phase
+       begins at edge m or later returns the flag as in the table above.

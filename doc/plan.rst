@@ -312,9 +312,9 @@ as constants:
      - 17
      - 23
 
-The offset is computed once per component row and shared by the eight lanes. The DC position
-(h = 0, k = 0) takes an offset signal of its own, equal to the AC offset in the base revision, so that
-the first change order edits one small table.
+The offsets are looked up with the QP, once a block, and shared by the eight lanes. Lane 0 takes a DC
+offset in the lo row (h = 0, k = 0) and the AC offset in the hi row. In the base revision the two are
+equal, and synthesis merges their registers (see ECO revisions).
 
 The QP range is 0 to 71. ``qp_in`` uses a QP above 71 as 71 and sets the sticky STATUS.QP_RANGE bit,
 and the record carries the QP as used. Luma levels fit 14 bits signed and chroma levels 15 bits
@@ -356,8 +356,10 @@ The column inverse and the final rounding follow::
     rec[y][x] = clamp(P[y][x] + d[y][x], lo, hi)
 
 The limits lo and hi are 0 and 1023 for Y, and -1023 and 1023 for Co and Cg. U fits 23 bits signed
-and r fits 24 bits signed. Every one of the 48 samples of a block is reconstructed and clamped, and
-each sample has a clamp bit that is set when ``P + d`` lay outside the limits.
+and r fits 24 bits signed. A sample clamps when ``P + d`` lies outside the limits. The RTL reconstructs
+and clamps all 48 samples of a block and forms a clamp bit for each. Only the bottom row and the right
+column are read by the next blocks, and the clamp bits have no reader, so synthesis keeps 9 of the 16
+samples of each component and removes the rest (see ECO readiness).
 
 The loop must run this inverse, butterflies and shifts included. Because of the floor shifts,
 column 7 is not a linear function of the levels, and a rounded weighted sum differs from it by
@@ -414,11 +416,12 @@ and the second holds the lo row so that the inverse transforms see both coeffici
      - Inverse 8-point row transform, first half
      - Butterfly sums of both rows
    * - 15
-     - Inverse row transform, second half, column inverse, rounding
-     - d for both rows
+     - Inverse row transform, second half, column inverse, prediction added, rounding
+     - ``P + d`` for both rows
    * - 16
-     - Add prediction, clamp
-     - Reconstructed rows, 16 clamp bits, left column and bottom row of the component
+     - Clamp
+     - Bottom row and right column of the component (the 16 clamp bits of the RTL are removed by
+       synthesis)
 
 Stages 14 to 16 are sixteen samples wide and take a whole component in one cycle. Stage 16 needs the
 chosen mode's prediction of both rows, which is held or rebuilt from the neighbours beside the
@@ -541,7 +544,9 @@ Coefficient FIFO
 The FIFO holds 128 beats of 104 bits in two 128x64 macros side by side, sharing one address and one
 single port. A block's seven writes take the port first. Reads fill the other cycles, seven a block
 in steady state, which leaves two port cycles of every 16 to drain a backlog after the entropy
-coder has stalled.
+coder has stalled. A macro is enabled only to write a beat or to read a beat that has been written and
+not yet read. Its chip enable is low in every other cycle, including every cycle of an idle FIFO, and a
+core reset discards the stored beats.
 
 
 Throughput and stalls
@@ -610,10 +615,27 @@ Settings crossing
 
 ``apb_regs`` keeps a shadow copy of ENABLE, WIDTH, HEIGHT and the clear bits that stays stable while
 a transfer is in flight. The copy crosses with a four-phase request and acknowledge, each synchronised
-by ``sync_2ff``. A transfer starts whenever the registers differ from what was last sent, and after
-either reset ends, so that both resets lead to a full push. BUSY, FLAG_ERR and QP_RANGE are levels in
-the core and return through one ``sync_2ff`` each. Every crossing has a ``set_max_delay`` bound with
-the hold check removed, and the written reason stands beside it in the constraints.
+by ``sync_2ff``. A write of 1 to a clear bit sets a pending clear. When no transfer is in flight, a
+transfer starts if any of the following holds:
+
+* ENABLE, WIDTH or HEIGHT differ from the shadow copy.
+* A clear is pending.
+* ``presetn`` has just ended.
+* The core reports that it holds no settings.
+
+At the start, the registers and the pending clears are copied into the shadow, and the pending clears
+are zeroed. A write of 1 in that same cycle stays pending. The clear bits are left out of the
+comparison, so a clear goes with exactly one transfer, and writes of 1 during a transfer merge into
+one clear that the next transfer carries. The core turns each clear bit of a captured transfer into a
+one-cycle pulse, and a flag event in the same cycle wins over it.
+
+The core holds a ``loaded`` level that ``core_rst_n`` clears and the next captured transfer sets. It
+returns to ``pclk`` beside the acknowledge, through the same ``sync_2ff``. While it reads 0, the
+``pclk`` side keeps starting transfers, so the core gets its settings back after a reset of any
+length, even one too short for a ``pclk`` synchroniser to see. BUSY, FLAG_ERR and QP_RANGE are levels
+in the core and return through one ``sync_2ff`` each. The synchronisers have no reset. Every crossing
+has a ``set_max_delay`` bound with the hold check removed, and the written reason stands beside it in
+the constraints.
 
 Clock gating
 ------------
@@ -897,8 +919,9 @@ and routes them again incrementally. The final stage then reads its result. Run 
 ECO readiness
 =============
 
-The two change orders are not in the base revision, but the base is built so that each adds or moves
-at most 200 cells and leaves the clock tree, macros, pins, grid and pass-through flops untouched.
+The two change orders are not in the base revision. Each must touch at most 200 cells, counting every
+cell added, removed, moved or resized and the repair buffers, and leave the clock tree, macros, pins,
+grid and pass-through flops untouched. The table gives what the final netlist of run r12 provides.
 
 .. list-table::
    :header-rows: 1
@@ -910,12 +933,17 @@ at most 200 cells and leaves the clock tree, macros, pins, grid and pass-through
    * - ``eco1``
      - The chroma AC rounding offset becomes floor(2^s / 6). Luma and every DC position keep
        floor(2^s / 3).
-     - One offset per component row with the DC position apart, and room beside the quantizer
+     - Offset registers loaded with the QP once a block, lane 0 choosing between the DC and the AC
+       offset by row, and room beside the quantizer
    * - ``eco2``
-     - A sticky CLAMP_FLAG bit 0 is set when any clamp bit of a coded block is 1. It reads at 0x014,
+     - A sticky CLAMP_FLAG bit 0 is set when any sample of a coded block clamps. It reads at 0x014,
        and writing 1 clears it.
-     - A clamp bit per sample, the reserved register at 0x014, and room beside the clamp stage and
-       the APB registers
+     - The clamp selects of 9 of the 16 samples of a component (bottom row and right column), the
+       reserved register at 0x014, and room beside the clamp stage and the APB registers. The other
+       7 samples are not reconstructed in the netlist.
+
+The netlist of run r12 leaves room for ``eco1``, but not for ``eco2`` as specified (see Cell budget
+under ECO revisions).
 
 ``eco2`` is applied to the routed database of ``eco1`` with both patches, so the delivered ECO
 revision contains both changes. Its cell count is taken against ``eco1``, and its frozen objects are
@@ -923,6 +951,113 @@ checked against the base. New flops join existing clock leaves and scan chains u
 rules above. Each ECO revision is proved equivalent to its changed RTL and signed off at the base
 targets.
 
+
+ECO revisions
+=============
+
+The ECO revision is ``eco2`` built on ``eco1``, and ``eco1`` alone is verified as a step. Both leave the
+ports, the pipeline and every frozen object of the base as they are. The registers and their timing
+are given in the vdcm_enc interface specification, section ECO revision.
+
+Rounding offset
+---------------
+
+In ``eco1`` the AC positions of a chroma row take a sixth of the step, off = floor(2^s / 6) with
+s = 15 + qe. Luma rows and the DC position (h = 0, k = 0) of every component keep floor(2^s / 3), and
+a negative coefficient takes 2^s - 1 - off as in the base. Because floor(2^s / 6) equals
+floor(2^s / 3) shifted right by one bit, the new offset needs no table of its own. The dequantizer
+does not change, so a decoder reconstructs every revision's records with the same tables.
+
+The base quantizer does not form its offsets per component row. It loads them with the QP, once a
+block, and its offset registers never see the component. ``eco1`` therefore chooses the AC offset of
+each row at the input of stage 9 by the row's component tag, the base offset for Y rows and the
+shifted one for Co and Cg rows. Lane 0 takes the DC offset in the lo row and the AC offset in the hi
+row. The offset row joins the compressor tree only at its fourth level, so the choice does not
+lengthen stage 9.
+
+Note that synthesis merges the base's equal AC and DC offset registers. The final netlist of run r12
+has 38 offset registers, all under the DC names, and no AC offset of its own. The patch must therefore
+build the chroma AC offset from those registers and give lane 0 a select of its own.
+
+Clamp flag
+----------
+
+In ``eco2`` the clamp stage registers, for each component that it reconstructs, whether any of its 16
+samples clamps, in one clamp event flop. The event sets the sticky bit ``clamp_flag``, which is held
+on ``clk`` in the core part of ``apb_regs`` and reset by ``core_rst_n``, like the settings it is
+cleared with. The flag crosses into ``pclk`` as one more bit of the status synchroniser (``sync_2ff``),
+which has no reset. A write of 1 to CLAMP_FLAG sets a pending clear, a third clear bit of the settings
+handshake beside the two STATUS clears, and it follows their rules (see Settings crossing). It always
+starts a transfer, it is left out of the comparison, and writes of 1 during a transfer merge into one
+clear. The core turns it into a one-cycle clear pulse, and an event in the same cycle keeps the flag
+set, as it does for the STATUS bits.
+
+The Y event of a block launched at T is registered at T+19 and sets the flag at T+20, and the Cg
+event sets it at T+24. The seven FIFO writes of the block run from T+19 to T+25, so its first beat
+cannot be offered before T+28. A block's QP is accepted before its launch, so the block can set the
+flag no earlier than 20 ``clk`` cycles after its QP. The port-level windows of the interface
+specification rest on these two bounds. Both crossings are covered by the existing ``set_max_delay``
+bounds between the two clocks, and the constraints do not change.
+
+The change adds seven flops. The event, the flag and the clear pulse are ``clk`` flops on leaves of
+the free clock, never behind a ``clk_gate``. A gated leaf stays closed while the pipeline idles, which
+is when a testbench or software usually clears the flag, so a clear pulse or a flag update on it would
+be lost. The pending clear, its shadow copy and the two synchroniser stages are ``pclk`` flops on the
+``pclk`` chain, where the two stages stay together, first stage first, and neither ends the chain.
+``pclk`` has no clock gate in the base, and the patch must not add one.
+
+Clamp bits in the base
+----------------------
+
+The clamp stage registers one clamp bit for every sample of a row pair (``u_recon.clamp16``, with its
+valid bit ``u_recon.clamp_v16``), although nothing in the base reads them. Up to run r14, synthesis
+removed them, and with them samples 0 to 6 of row 0, whose reconstruction only the clamp bits use: the
+netlist of run r12 reconstructed 9 of the 16 samples of a row pair. A flag patch on that netlist would
+have missed clamps in those seven samples (blocks 3 and 19 of ``eco_clamp`` clamp only there), and
+rebuilding them would have cost some 800 to 1,000 cells. From run r15 on, the RTL marks the two clamp
+registers with a keep attribute, so every sample is reconstructed and its clamp bit is in the netlist.
+That costs 2,150 cells in the base (74,403 synthesised cells against 72,253 without it). ``eco2`` takes
+its clamp event from the D inputs of these 16 flops.
+
+Cell budget
+-----------
+
+The estimates below count touched cells, that is, cells added, removed, moved or resized, and the
+repair buffers. They come from the patches in ``eco/``, traced against the base netlist. ``eco2`` is
+counted against ``eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Revision
+     - Cells
+     - Content
+   * - ``eco1``
+     - about 90 added, 130 to 140 touched
+     - Each of the 38 offset flops drives one net into the eight lanes. Lanes 1 to 7 and lane 0 each need
+       a select per bit, with a shared mask for the negative offset, a component and h decode, and some
+       buffers. The 38 offset flops gain loads and may be resized.
+   * - ``eco2``
+     - about 30 to 35 added, 50 to 60 touched
+     - Seven flops, an OR of the 16 clamp bits' D nets in about 5 cells, about 12 gates for the set,
+       the clear, the write decode and the read select, and some 6 buffers on the wire from the loop to
+       the APB registers.
+
+Both stay within the 200 cells of an ECO.
+
+Model and cases
+---------------
+
+The model takes the revision as a setting (``--revision base``, ``eco1`` or ``eco2``), and
+``model/check_model.py`` checks every revision unless you name one. The cases ``eco_quant`` and
+``eco_clamp`` hold for the ECO revision. ``eco_quant`` starts with 24 one-block slices, two for each
+qe, in which the chroma AC levels of ``eco1`` differ from the base in Co and Cg, lo and hi rows and
+both signs, and ends with a 64x4 slice. ``eco_clamp`` has five clamping blocks with three clean
+blocks or more between them, among them blocks that clamp only in row 0, only in row 1 and only in
+chroma, and its ``flag.hex`` gives the flag bit of every block. Of the base cases, only
+``clamp_row0`` and ``apb`` code the same in ``eco1`` and ``eco2``. The others hold for the base
+revision only.
 
 References
 ==========

@@ -9,6 +9,7 @@ from fractions import Fraction
 
 QP_MAX = 71
 NUM_MODES_DEFAULT = 4
+REVISIONS = ("base", "eco1", "eco2")
 MODE_NAMES = ("DC", "V", "H", "DL", "DR", "VR", "VL", "GRAD")
 COMPONENTS = ("Y", "Co", "Cg")
 MID = (512, 0, 0)
@@ -83,6 +84,19 @@ def derive_tables():
 
 
 assert derive_tables() == (MQ_TABLE, DQ_TABLE), "typed MQ/DQ tables differ from the formulas"
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision '{revision}' is not one of {', '.join(REVISIONS)}")
+
+
+def has_chroma_offset(revision):
+    return revision in ("eco1", "eco2")
+
+
+def has_clamp_flag(revision):
+    return revision == "eco2"
 
 
 def fits(value, bits):
@@ -219,17 +233,20 @@ def forward(res):
 
 # Quantizer and dequantizer
 
-def quant_offsets(qp):
+def quant_offsets(qp, component, revision="base"):
     """Return (DC offset, AC offset) for one component row."""
     s = 15 + qp // 6
-    off = (1 << s) // 3
-    return off, off
+    third = (1 << s) // 3
+    if component == 0 or not has_chroma_offset(revision):
+        return third, third
+    return third, (1 << s) // 6
 
 
-def quantize(coef, qp, component):
+def quantize(coef, qp, component, revision="base"):
+    check_revision(revision)
     qm, qe = qp % 6, qp // 6
     s = 15 + qe
-    off_dc, off_ac = quant_offsets(qp)
+    off_dc, off_ac = quant_offsets(qp, component, revision)
     levels = []
     for h in range(2):
         for k in range(8):
@@ -317,7 +334,8 @@ def decode_component(levels, qp, component, pred):
 # Block coding
 
 class BlockResult:
-    def __init__(self, slice_index, row, col, qp_raw, first, last):
+    def __init__(self, slice_index, row, col, qp_raw, first, last, revision="base"):
+        self.revision = revision
         self.slice_index = slice_index
         self.row = row
         self.col = col
@@ -350,14 +368,21 @@ class BlockResult:
     def clamp_rows(self):
         return [sum(self.clamp[component][y][x] for component in range(3) for x in range(8)) for y in range(2)]
 
+    def clamp_components(self):
+        return [sum(self.clamp[component][y][x] for y in range(2) for x in range(8)) for component in range(3)]
 
-def code_component(samples, component, qp, a, al, l, num_modes, variant=None):
+    def clamp_flag(self):
+        """True when the block sets CLAMP_FLAG, which only eco2 has."""
+        return has_clamp_flag(self.revision) and sum(self.clamp_rows()) > 0
+
+
+def code_component(samples, component, qp, a, al, l, num_modes, variant=None, revision="base"):
     preds = [predict(mode, component, a, al, l) for mode in range(num_modes)]
     costs = [sad(samples, pred) for pred in preds]
     mode = costs.index(min(costs))
     pred = preds[mode]
     res = [[samples[y][x] - pred[y][x] for x in range(8)] for y in range(2)]
-    levels = quantize(forward(res), qp, component)
+    levels = quantize(forward(res), qp, component, revision)
     w = dequantize(levels, qp)
     decoded = inverse(w)
     if variant is not None:
@@ -381,9 +406,10 @@ def block_components(frame, row, col):
     return planes
 
 
-def encode_slice(slice_index, width, height, frame, qps, num_modes=NUM_MODES_DEFAULT, variant=None):
+def encode_slice(slice_index, width, height, frame, qps, num_modes=NUM_MODES_DEFAULT, variant=None, revision="base"):
     """Code one slice; frame[line][x] = (R, G, B), qps = raw QP per block in coding order."""
     assert 4 <= num_modes <= 8
+    check_revision(revision)
     cols, rows = width // 8, height // 2
     assert len(qps) == cols * rows
     recon = {}
@@ -391,7 +417,7 @@ def encode_slice(slice_index, width, height, frame, qps, num_modes=NUM_MODES_DEF
     for row in range(rows):
         for col in range(cols):
             index = row * cols + col
-            block = BlockResult(slice_index, row, col, qps[index], index == 0, index == cols * rows - 1)
+            block = BlockResult(slice_index, row, col, qps[index], index == 0, index == cols * rows - 1, revision)
             samples = block_components(frame, row, col)
             for component in range(3):
                 def rec_at(r, c):
@@ -401,7 +427,8 @@ def encode_slice(slice_index, width, height, frame, qps, num_modes=NUM_MODES_DEF
                 above_left = rec_at(row - 1, col - 1)
                 left = rec_at(row, col - 1)
                 a, al, l = neighbours(component, above, above_right, above_left, left)
-                coded = code_component(samples[component], component, block.qp, a, al, l, num_modes, variant)
+                coded = code_component(samples[component], component, block.qp, a, al, l, num_modes, variant,
+                                       revision)
                 block.samples[component] = samples[component]
                 (block.modes[component], block.sads[component], block.pred[component],
                  block.levels[component], block.rec[component], block.clamp[component]) = coded
@@ -411,13 +438,14 @@ def encode_slice(slice_index, width, height, frame, qps, num_modes=NUM_MODES_DEF
     return results
 
 
-def encode_case(slices, frames, qps, num_modes=NUM_MODES_DEFAULT, variant=None):
+def encode_case(slices, frames, qps, num_modes=NUM_MODES_DEFAULT, variant=None, revision="base"):
     """Code back-to-back slices; qps runs over every block of every slice in order."""
     results = []
     position = 0
     for index, ((width, height), frame) in enumerate(zip(slices, frames)):
         count = (width // 8) * (height // 2)
-        results += encode_slice(index, width, height, frame, qps[position:position + count], num_modes, variant)
+        results += encode_slice(index, width, height, frame, qps[position:position + count], num_modes, variant,
+                                revision)
         position += count
     assert position == len(qps), "QP count does not match the slices"
     return results
@@ -514,12 +542,26 @@ def read_case(folder):
     return slices, frames, flags, qps, coef, meta
 
 
+def read_flags(folder):
+    """Return the per-block CLAMP_FLAG bits of flag.hex, or None when the case has no such file."""
+    path = os.path.join(folder, "flag.hex")
+    if not os.path.isfile(path):
+        return None
+    flags = []
+    for number, text in read_hex_lines(path):
+        if text not in ("0", "1"):
+            raise ValueError(f"flag.hex line {number}: bad value '{text}'")
+        flags.append(text == "1")
+    return flags
+
+
 # Trace
 
 def format_block(block):
     lines = [f"slice {block.slice_index} block ({block.row},{block.col}) qp {block.qp}"
              f"{' raw ' + str(block.qp_raw) if block.qp_raw != block.qp else ''}"
-             f"{' first' if block.first else ''}{' last' if block.last else ''}"]
+             f"{' first' if block.first else ''}{' last' if block.last else ''}"
+             f"{' sets CLAMP_FLAG' if block.clamp_flag() else ''}"]
     for component in range(3):
         name = COMPONENTS[component]
         lines.append(f"  {name:2} mode {MODE_NAMES[block.modes[component]]:4} sad {block.sads[component]}")
@@ -546,6 +588,8 @@ def main():
     parser.add_argument("--trace", metavar="CASE", help="print a per-block trace of a case folder")
     parser.add_argument("--blocks", type=int, default=None, help="limit the trace to the first N blocks")
     parser.add_argument("--num-modes", type=int, default=NUM_MODES_DEFAULT)
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, eco1 (chroma AC offset) or eco2 (eco1 and the clamp flag)")
     args = parser.parse_args()
 
     if not args.tables and not args.trace:
@@ -554,7 +598,7 @@ def main():
         print_tables()
     if args.trace:
         slices, frames, _, qps, _, _ = read_case(args.trace)
-        results = encode_case(slices, frames, qps, args.num_modes)
+        results = encode_case(slices, frames, qps, args.num_modes, revision=args.revision)
         for block in results[:args.blocks]:
             print(format_block(block))
     return 0

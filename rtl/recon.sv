@@ -43,8 +43,12 @@ module recon (
   logic               gclk_take;
   logic               gclk_latest;
   logic               gclk_clamp;
-  logic [15:0]        clamp16;
-  logic               clamp_v16;
+
+  // Keep the clamp bits although nothing reads them yet
+  // Synthesis would remove them, and with them the row 0 samples that only they use, so the clamp flag change
+  // would have to rebuild that logic on the routed database.
+  (* keep *) logic [15:0] clamp16;
+  (* keep *) logic        clamp_v16;
   logic               cg_done;
 
   // Keep predictions per component

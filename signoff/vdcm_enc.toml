@@ -86,6 +86,14 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "raw resets from outside pins, each into its own two-flop reset synchroniser"
 
+# Macro access checks
+# The check binds to the FIFO macro model, the one level that the flat mutated design keeps, and fails any read of a
+# word that holds no unread beat.
+[[extra_bench]]
+top = "vdcm_enc_tb"
+files = ["tb/vdcm_enc_tb.sv", "tb/vdcm_enc_checks.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=reset_core +seed=3"]
+
 # Power
 # First guess at the supply feed, until the package gives the bump map: a 43.2 um array of points on the M9 straps,
 # one on every other strap of each net. The strap centre lines start 4.0 um (VSS) and 6.0 um (VDD) right of the

@@ -152,6 +152,7 @@ module vdcm_enc_tb;
   bit core_in_reset = 1'b0;
   bit core_reset_seen = 1'b0;
   bit core_rewound = 1'b0;
+  bit fifo_check_armed = 1'b0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
   bit apb_in_reset = 1'b0;
@@ -559,6 +560,9 @@ module vdcm_enc_tb;
       coef_pending = 1'b0;
     end
     if (!core_in_reset) core_rewound = 1'b0;
+
+    // Arm the FIFO macro checks while the core runs
+    fifo_check_armed = core_reset_seen && !core_in_reset;
 
     // Check that an offered beat is held
     if (coef_pending && !core_in_reset && (!coef_valid || coef_data !== coef_pending_data))
