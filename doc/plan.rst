@@ -649,6 +649,14 @@ after its 365 ps outside. These entries therefore open on their registered occup
 only selects the data inside them. The SRAM clock pins are taken off the tree before clock tree synthesis and joined to the
 register tree after it.
 
+The tree builder balances each gate's tree on its own, and in run r11 the registers below some gates
+were clocked up to 67 ps ahead of the mean register latency at SS, the pixel input gates most of all.
+The 24 ``u_pix_in.part2`` port registers then broke the port skew limit, and capture registers clocked
+early cost setup. After the tree, the flow therefore puts a BUFx4f buffer in front of every gate whose
+registers are more than 20 ps early, in up to three rounds, and moves every leaf buffer whose registers
+lie more than 20 um from it on average to their centre. The hold repair that follows pays for the
+delay on the paths into the delayed trees.
+
 Scan
 ----
 
@@ -670,7 +678,10 @@ depend on SE, so the flow repairs hold on every shift path while it times the fu
 
 Because both pins are constant in every mode, no repair step of the flow buffers them. The placement
 hook gives each an input buffer and builds the ``scan_en`` tree itself, with one leaf buffer for every
-14 um bin and every 40 loads in it, and branch buffers on 56 um bins. No mode times a change of
+14 um bin and every 40 loads in it, branch buffers on 56 um bins, trunk buffers on 112 um bins and root
+buffers on 140 um bins. The two upper levels keep every net of the tree within about 300 um of wire. In
+run r11, with two levels, the net from the port buffer to the branch buffers spanned the die and gave
+them 0.92 ns of slew at SS against 0.32 ns. No mode times a change of
 ``scan_en`` between shift and capture. At the 10 ns test period the tree's insertion delay, some 600 ps at SS
 in the placement estimate, leaves a wide margin, but no sign-off check measures it.
 
@@ -756,6 +767,12 @@ side only because it has two register stages, one near each edge, and a whole cy
 between them. The test ports take 30% of the 10 ns period in ``shift``. Every input is driven by a
 BUFx2_ASAP7_75t_R and every output drives 5 fF.
 
+Every input budget counts from 0 ps for hold. The flow's parasitic estimate ran some 20 ps optimistic on these
+short paths: in run r11 the hold repair left the ``pix_data`` registers about 3 ps to spare by the global
+route estimate, and the sign-off extraction gave -17.3 ps at FF. The clock tree hook therefore raises
+the hold uncertainty at the capture registers of every input port from 8 ps to 28 ps for the flow's own
+repairs. The sign-off constraints keep 8 ps.
+
 SRAM timing
 -----------
 
@@ -797,6 +814,33 @@ therefore sit at x = 6.16 + 43.2 k um and the VDD points 2 um to the right of th
 rail has 28 points. The points of run r11 had the two nets swapped and stood on the edges of the other
 net's straps, and the drop analysis stopped there. If the bump map gives other
 points, change the ``[power]`` sources of the sign-off configuration and repeat the drop analysis.
+
+The drop is set by the macro row. With M8 and M9 both at a 21.6 um pitch, the routed layout of run r11
+dropped 21.4 mV (3.06%) on VDD at the pass-through output buffers in the channel between the macro
+groups, and 18 to 21 mV across the whole south half, while the logic-only west edge dropped 10 to 11
+mV. The current of the eight 2.5 mW macros spreads laterally from the feed points on the upper
+layers, so the grid was rebuilt on that layout with more upper strap and analysed again at the same
+feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M8 and M9 at 21.6 um
+     - 3.06% (21.4 mV)
+     - 2.70% (18.9 mV)
+   * - M8 at 10.8 um, M9 at 21.6 um
+     - 1.31% (9.2 mV)
+     - 2.43% (17.0 mV)
+   * - M8 and M9 at 10.8 um
+     - 1.29% (9.0 mV)
+     - 2.34% (16.4 mV)
+
+M8 at 10.8 um is the grid, because it brings both rails within the limit with a quarter of it to spare
+and M8 carries no signals. Halving the M9 pitch as well gains only 0.6 mV. The worst VSS point is now the
+FIFO macro at the east edge (268.2, 140.0 um).
 
 Cell count
 ----------

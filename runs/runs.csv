@@ -14,3 +14,4 @@ r10,RTL 1544f79,5_1_grt (detailed route stopped at the end of the session; logic
 r11,RTL 1544f79,6_final (GDS; complete sign-off run: fails rtl ir slack clocks electrical),-0.076,-0.376,-0.017,0,0,23066,r11_routed_signoff.rst
 r12,RTL 1544f79,6_final after the repair stage (recorded sign-off run: fails routing drc lvs rtl ir slack clocks electrical),-0.022,-0.069,-0.005,0,30155,23073,r12_routed_repair.rst
 r13,RTL 1544f79 with the synthesis hook,5_1_grt (four threads; logic checks rtl equiv pass),-0.056,-0.504,-0.012,0,,,r13_register_names.rst
+r14,RTL afb3cf1 (predictor select copy) with the synthesis hook,5_1_grt (stopped for run r15),-0.003,-0.014,0.003,0,,,r14_closure_fixes.rst
