@@ -15,19 +15,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die for the target aspect so that its core holds the area at the target utilisation
-# The core keeps a margin of eight rows on every side for the pins and the outer grid rails.
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Keep the outline of RTL freeze
+# The core was sized at freeze for the target aspect and utilisation from the synthesised area of that netlist
+# (45.01%), and the outline is frozen with the RTL. Later netlists, such as the one that keeps the clamp bits for
+# the change orders, start slightly fuller on the same core. The core keeps a margin of eight rows on every side
+# for the pins and the outer grid rails.
 set site_width 0.054
 set row_height 0.270
 set margin [expr {8 * $row_height}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_width [expr {5082 * $site_width}]
+set core_height [expr {629 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

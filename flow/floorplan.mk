@@ -1,6 +1,6 @@
 # Floorplan settings
 
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/macros_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export CORE_TARGET_UTILIZATION = 45

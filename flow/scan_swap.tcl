@@ -11,6 +11,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 if {[missing $scan_enable]} {
   error "scan_swap: the scan_en port has no net"
 }
+# Release the clamp bits, which pre_floorplan.tcl kept through dead logic removal
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

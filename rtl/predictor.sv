@@ -88,6 +88,8 @@ module predictor #(
   logic               prep_load;
   logic [2:0]         prep_comp;
   logic               gclk_prep;
+  logic               comp_load;
+  logic               gclk_comp;
 
   logic               late_above;
   logic               late_right;
@@ -158,9 +160,19 @@ module predictor #(
 
   // Copy the component select beside the neighbour multiplexers
   // Synthesis merges the launch counter with the colour stage's equal one at the west edge, so the selects of
-  // 700 multiplexer inputs would hang on a far register. The copy has no reset, which keeps it apart. It differs
-  // from the counter only in the first cycle of a reset, when the gate above is closed.
-  always_ff @(posedge clk) begin
+  // 700 multiplexer inputs would hang on a far register. The copy has no reset, which keeps it apart. It loads
+  // through a gate of its own, one cycle ahead of the prep gate, so that it is clocked on a gated branch like the
+  // registers that it selects for. On the free tree it was clocked 70 ps after them (run r15).
+  assign comp_load = |{launch_age[4], launch_age[2], launch_age[0]};
+
+  clk_gate u_gate_comp (
+    .clk     (clk),
+    .enable  (comp_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_comp)
+  );
+
+  always_ff @(posedge gclk_comp) begin
     prep_comp <= {launch_age[4], launch_age[2], launch_age[0]};
   end
 
