@@ -1,11 +1,10 @@
-# Timing repair on the routed database
+# Repair and change orders on the routed database
 #
-# Reads the filled, routed database (5_3_fillcell.odb) with the sign-off extraction of it, and repairs slew,
-# setup and hold where they are missed: fillers out, incremental global route, repair, legalisation, the wires of
-# every net whose pins changed or moved destroyed, incremental global route closed, detailed route, fillers back.
-# Writes 5_route.odb, which the final stage reads, and a report of the slack before and after. With nothing to
-# repair it writes the database unchanged. Run through the flow's 'run' target, so that the platform's settings
-# are those of the other stages.
+# Reads the filled, routed database (5_3_fillcell.odb) with the sign-off extraction of it, applies a change order
+# when ECO_SCRIPT names one, and repairs slew, setup and hold where they are missed. Only new and resized cells
+# move, and only the nets on them are routed again. Writes 5_route.odb, which the final stage reads, and a report
+# of the slack before and after. With no change order and nothing to repair it writes the database unchanged.
+# Run through the flow's 'run' target, so that the platform's settings are those of the other stages.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -67,7 +66,8 @@ lassign [eco_report "routed, sign-off parasitics, before repair"] setup hold
 set electrical [electrical_misses]
 puts "eco_route: $electrical slew and capacitance misses with scan_en and test_mode free"
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
+if {$eco_script eq "" && $setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco_route: no setup or hold miss; the routed database is written unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "eco_route: written"
@@ -83,16 +83,39 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Apply the change order
+if {$eco_script ne ""} {
+  puts "eco_route: change order $eco_script"
+  source $eco_script
+}
+
 # Repair slew with the test ports free, because no repair step buffers a net that case analysis holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-if {$setup < 0} {
+# Repair only what misses, because every cell that repair touches counts against a change order
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Legalise with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Destroy the wires of each signal net on a new, moved or resized cell
@@ -125,8 +148,17 @@ puts $out "== repair: $changed cells new, moved or resized; wires of $destroyed 
 close $out
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1]
+# Route with the detailed route stage's own options
+set route_args "-verbose 1"
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log] $route_args]
 detailed_route {*}$route_args
 
 # Repair antennas on the rerouted nets once
@@ -141,7 +173,9 @@ if {![design_is_routed]} {
   error "eco_route: the repaired design has unrouted nets"
 }
 
+# Write the database before extraction, which drops the router's patch wires
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 extract_repaired
 eco_report "routed, flow extraction, after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco_route: written"
