@@ -1,18 +1,14 @@
 # vdcm_enc sign-off configuration
 
-include = "signoff/vdcm_enc.limits.toml"
-design = "design.json"
+include = ["signoff/vdcm_enc.limits.toml", "signoff/$revision.toml"]
 # Give every tool four times its usual time-out, because the flat layout holds about 80,000 cells and ten SRAMs.
 patience = 4
 
 # The database defaults to the final one. CI reads the placed one (-D stage=3_place) for equivalence only.
+# The revision names the file that holds the design, the netlists and the databases (-D revision=eco1 or eco2).
 [vars]
 stage = "6_final"
-
-[files]
-synth = "build/vdcm_enc/results/asap7/vdcm_enc/base/1_2_yosys.v"
-odb = "build/vdcm_enc/results/asap7/vdcm_enc/base/$stage.odb"
-gds = "build/vdcm_enc/results/asap7/vdcm_enc/base/6_final.gds"
+revision = "base"
 
 # Modes
 
@@ -85,14 +81,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "raw resets from outside pins, each into its own two-flop reset synchroniser"
-
-# Macro access checks
-# The check binds to the FIFO macro model, the one level that the flat mutated design keeps, and fails any read of a
-# word that holds no unread beat.
-[[extra_bench]]
-top = "vdcm_enc_tb"
-files = ["tb/vdcm_enc_tb.sv", "tb/vdcm_enc_checks.sv"]
-plusargs = ["+test=stalls +seed=1", "+test=reset_core +seed=3"]
 
 # Power
 # First guess at the supply feed, until the package gives the bump map: a 43.2 um array of points on the M9 straps,

@@ -1,0 +1,89 @@
+{
+  "top": "vdcm_enc",
+  "files": [
+    "build/vdcm_enc_eco2/rtl/vdcm_pkg.sv",
+    "build/vdcm_enc_eco2/rtl/apb_regs.sv",
+    "build/vdcm_enc_eco2/rtl/block_seq.sv",
+    "build/vdcm_enc_eco2/rtl/clk_gate.sv",
+    "build/vdcm_enc_eco2/rtl/coef_out.sv",
+    "build/vdcm_enc_eco2/rtl/color_conv.sv",
+    "build/vdcm_enc_eco2/rtl/dequant.sv",
+    "build/vdcm_enc_eco2/rtl/fwd_xform.sv",
+    "build/vdcm_enc_eco2/rtl/inv_xform.sv",
+    "build/vdcm_enc_eco2/rtl/line_buf.sv",
+    "build/vdcm_enc_eco2/rtl/pass_through.sv",
+    "build/vdcm_enc_eco2/rtl/pix_in.sv",
+    "build/vdcm_enc_eco2/rtl/predictor.sv",
+    "build/vdcm_enc_eco2/rtl/qp_in.sv",
+    "build/vdcm_enc_eco2/rtl/quant.sv",
+    "build/vdcm_enc_eco2/rtl/recon.sv",
+    "build/vdcm_enc_eco2/rtl/recon_buf.sv",
+    "build/vdcm_enc_eco2/rtl/recon_loop.sv",
+    "build/vdcm_enc_eco2/rtl/rst_sync.sv",
+    "build/vdcm_enc_eco2/rtl/sram_128x64.sv",
+    "build/vdcm_enc_eco2/rtl/sram_256x128.sv",
+    "build/vdcm_enc_eco2/rtl/sync_2ff.sv",
+    "build/vdcm_enc_eco2/rtl/vdcm_enc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vdcm_enc_tb",
+    "files": [
+      "tb/vdcm_enc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=reset_apb +seed=4",
+      "+test=apb +seed=5"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vdcm_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vdcm_enc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

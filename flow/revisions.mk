@@ -1,0 +1,127 @@
+# ECO revision builds
+
+REVISIONS := eco1 eco2
+START_eco1 := base
+START_eco2 := eco1
+
+revision_build = build/vdcm_enc$(if $(filter-out base,$(1)),_$(1))
+revision_args = REVISION=$(1) BUILD=$(call revision_build,$(1)) RTL_FILES="$$(echo $(call revision_build,$(1))/rtl/*.sv)"
+REVISION_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: $(REVISIONS) $(foreach step,rtl synth start eco final signoff,$(REVISIONS:%=%-$(step)))
+
+# RTL copy
+# Hash the base RTL and every patch, so that a new patch or RTL edit copies again and a new date does not.
+$(REVISIONS:%=build/vdcm_enc_%/stamps/rtl.hash): build/vdcm_enc_%/stamps/rtl.hash: FORCE
+	@mkdir -p $(@D)
+	@cat eco/apply.sh $(sort $(wildcard eco/*.patch)) $(sort $(wildcard rtl/*.sv)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision inputs changed: $@"; fi
+
+$(REVISIONS:%=build/vdcm_enc_%/stamps/rtl.done): build/vdcm_enc_%/stamps/rtl.done: build/vdcm_enc_%/stamps/rtl.hash
+	eco/apply.sh $* $(call revision_build,$*)
+	@touch $@
+
+$(REVISIONS:%=%-rtl): %-rtl: build/vdcm_enc_%/stamps/rtl.done
+
+# Synthesis of the revision RTL
+$(REVISIONS:%=%-synth): %-synth: %-rtl
+	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) synth $(call revision_args,$*)
+
+# Start database, ECO stage and final database
+$(REVISIONS:%=%-start): %-start: %-rtl
+	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) revision-start $(call revision_args,$*)
+
+# Start eco2 from the final database of eco1
+eco2-start: eco1-final
+
+$(REVISIONS:%=%-eco): %-eco: %-start
+	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) revision-eco $(call revision_args,$*)
+
+$(REVISIONS:%=%-final): %-final: %-eco
+	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) revision-final $(call revision_args,$*)
+
+$(REVISIONS): %: %-synth %-final
+
+# Sign-off of a revision
+$(REVISIONS:%=%-signoff): %-signoff: %-synth %-final
+	$(MAKE) check-scan check-vt CHECK_DB=$(call revision_build,$*)/results/asap7/vdcm_enc/base/6_final.odb \
+	  CHECKS_DIR=build/checks_$*
+	@# Count the touched cells even when the run fails, and keep the run's exit status.
+	status=0; signoff run $(SIGNOFF_CONFIG) -D revision=$* -j $(NUM_CORES) || status=$$?; \
+	  python3 eco/touched_cells.py build/signoff/vdcm_enc-$*/report.json && exit $$status
+
+# Stages inside the revision folder
+# These rules exist only in the sub-make that a revision target starts, where BUILD is the revision folder, so that
+# no rule here can write to the base build.
+ifneq ($(filter $(REVISION),$(REVISIONS)),)
+ifeq ($(BUILD),$(call revision_build,$(REVISION)))
+
+.PHONY: revision-start revision-eco revision-final
+
+# Copy the start database under the names that eco_route.tcl and the final stage read
+START_RESULTS := $(abspath $(call revision_build,$(START_$(REVISION))))/results/asap7/vdcm_enc/base
+$(STAMPS)/eco_start.hash: FORCE
+	@test -s $(START_RESULTS)/6_final.odb -a -s $(START_RESULTS)/6_final.sdc || \
+	  { echo "$(REVISION): no final database of $(START_$(REVISION)) in $(START_RESULTS)"; exit 1; }
+	$(call update_hash,$(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc)
+
+$(STAMPS)/eco_start.done: $(STAMPS)/eco_start.hash
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_route.odb
+	cp $(START_RESULTS)/6_final.odb $(RESULTS)/5_3_fillcell.odb
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	@touch $@
+revision-start: $(STAMPS)/eco_start.done
+
+# ECO stage
+# The repair stage applies the change order on the start database with its sign-off parasitics. The flow's run
+# target pipes the log through tee, which hides the exit status, so the last line of the log decides.
+ECO_STAGE = rm -f $(LOGS)/5_4_eco.log; \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+    ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl; \
+  grep -q '^eco_route: written' $(LOGS)/5_4_eco.log || { echo "$(REVISION): ECO stage did not finish"; exit 1; }
+$(STAMPS)/eco_stage.hash: $(STAMPS)/eco_start.done FORCE
+	$(call update_hash,$(STAMPS)/eco_start.hash eco/$(REVISION).tcl $(ECO_INPUTS))
+
+$(STAMPS)/eco_stage.done: $(STAMPS)/eco_stage.hash
+	$(if $(strip $(ECO_STAGE)),,@echo "$(REVISION): ECO_STAGE is not set in flow/revisions.mk"; exit 1)
+	rm -f $(RESULTS)/5_route.odb
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D stage=5_3_fillcell --only parasitics \
+	  --out $(ECO_PARASITICS) -j 4
+	$(ECO_STAGE)
+	@test -s $(RESULTS)/5_route.odb || { echo "$(REVISION): the ECO stage wrote no 5_route.odb"; exit 1; }
+	@touch $@
+revision-eco: $(STAMPS)/eco_stage.done
+
+# Final database and GDS
+$(STAMPS)/eco_final.hash: $(STAMPS)/eco_stage.done FORCE
+	$(call update_hash,$(STAMPS)/eco_stage.hash $(FINAL_INPUTS))
+
+$(STAMPS)/eco_final.done: $(STAMPS)/eco_final.hash
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@touch $@
+revision-final: $(STAMPS)/eco_final.done
+
+endif
+endif
+
+# Touched-cell count
+# Pass on a report within the limit, and fail on one over it, one without cells_moved and one with a figure that is
+# not a count.
+TOUCHED_CASES := tests/cases/touched_cells
+.PHONY: check-touched-fault
+check-touched-fault:
+	@mkdir -p $(CHECKS_DIR)/touched
+	python3 eco/touched_cells.py $(TOUCHED_CASES)/within_limit.json
+	@for case in over_limit:'over the limit' missing_moved:'no readable figure for cells_moved' \
+	  unreadable_figure:'no readable figure for cells_resized'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "check-touched-fault: $$name"; \
+	  if python3 eco/touched_cells.py $(TOUCHED_CASES)/$$name.json > $(CHECKS_DIR)/touched/$$name.log 2>&1; \
+	  then echo "check-touched-fault: the count passed on $$name.json"; exit 1; fi; \
+	  grep "FAIL .*$$message" $(CHECKS_DIR)/touched/$$name.log > /dev/null || \
+	    { cat $(CHECKS_DIR)/touched/$$name.log; echo "check-touched-fault: $$name.json failed for another reason"; exit 1; }; \
+	  grep FAIL $(CHECKS_DIR)/touched/$$name.log; \
+	done

@@ -1,0 +1,27 @@
+# ECO revision eco1
+
+name = "vdcm_enc-eco1"
+design = "designs/eco1.json"
+
+[files]
+synth = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/1_2_yosys.v"
+odb = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/$stage.odb"
+gds = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/6_final.gds"
+
+# Frozen objects
+# The start is the copy of the base's final database that the ECO stage starts from, so a later base run cannot
+# change what is compared.
+# The change order freezes the clock tree, macros, pins, grid and pass-through flops:
+#   clock_tree  every clock buffer and clock gate with its cell and place, and the clock driver of every flop and
+#               macro, so the clocks of the macros and the pass-through flops are covered.
+#   ports, pins, pin_order, outline  the port list, the pin shapes, the order of the pins along each edge, and the
+#               die and core.
+#   layers      V7 to M9 hold only the power grid, because signals stop at M7. The rails on M1 and M2 and the straps
+#               on M5 to M7 share their layers with signal wires that the ECO reroutes, so they are not compared.
+# The places of the macros and the pass-through flops are not compared. The placement kind would also fail on every
+# removed cell and on every resized cell that legalisation moves, which the change order allows. The function of
+# the pass-through flops is proved by equiv against the resynthesised revision netlist.
+[frozen]
+start = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/5_3_fillcell.odb"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
