@@ -25,7 +25,7 @@ ORFS_VARS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) WORK_H
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS)
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/vdcm_enc_func.sdc flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
-FLOORPLAN_INPUTS := flow/floorplan.mk flow/die_size.tcl flow/macros_pins.tcl flow/grid_plan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/pre_floorplan.tcl flow/die_size.tcl flow/macros_pins.tcl flow/grid_plan.tcl flow/scan_swap.tcl \
   flow/scan_chains.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl
 CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
@@ -134,20 +134,47 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 final: $(STAMPS)/final.done
 
 # Hand-off views
-# Each Liberty view is written in a session of its own, because with several corners loaded the fast view takes
-# the slow corner's clock-to-output.
+# The rule reads the final database, netlist and GDS of BUILD and runs no flow stage, so that it serves the ECO
+# revisions too. For a revision, pass its sign-off variant (SIGNOFF_VARS="-D revision=eco1"), because the
+# parasitics come from the sign-off extraction of that variant's database.
 VIEWS := $(WORK)/views
-VIEW_CORNERS := slow typ fast
-$(STAMPS)/views.done: $(STAMPS)/final.done
-	@mkdir -p $(VIEWS)
+VIEWS_CHECK := $(WORK)/views_check
+VIEW_CORNERS := SS TT FF
+SIGNOFF_VARS ?=
+VIEWS_INPUTS := scripts/write_views.tcl scripts/check_view_netlist.tcl scripts/check_view_models.tcl \
+  constraints/vdcm_enc_func.sdc constraints/vdcm_enc_shift.sdc
+$(STAMPS)/views.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS_INPUTS)
+	rm -rf $(VIEWS) $(VIEWS_CHECK) $(WORK)/views_parasitics
+	mkdir -p $(VIEWS) $(VIEWS_CHECK) $(STAMPS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only parasitics --out $(WORK)/views_parasitics -j 4
+	@# The sign-off run lists the hash of the database it read: stop unless it is this revision's.
+	@grep -q "$$(sha256sum < $(RESULTS)/6_final.odb | cut -d' ' -f1)" $(WORK)/views_parasitics/report.json || \
+	  { echo "views: the extraction read another database than $(RESULTS)/6_final.odb (see SIGNOFF_VARS)"; exit 1; }
+	@# Write each corner in an openroad session of its own, with that corner's libraries only.
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: timing model at the $$corner corner"; \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
-	  mv $(RESULTS)/vdcm_enc_$$corner.lib $(VIEWS)/ || exit 1; \
+	  echo "views: $$corner: timing model, constraints and parasitics"; \
+	  cp $(WORK)/views_parasitics/parasitics/$$corner.spef $(VIEWS)/vdcm_enc_$${corner,,}.spef || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) > /dev/null; \
+	  grep '^write_views:' $(LOGS)/views_$$corner.log; \
+	  grep -q "^write_views: $$corner: written" $(LOGS)/views_$$corner.log || \
+	    { echo "views: $$corner stopped, see $(LOGS)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(RESULTS)/vdcm_enc.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-	  $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/vdcm_enc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/vdcm_enc.v
+	@# Read the netlist, parasitics and constraints in a plain timer, as the integrator will.
+	@for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	  log=$(VIEWS_CHECK)/$${mode}_$${corner,,}.log; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEW_CORNER=$${corner,,} VIEW_MODE=$$mode \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 sta -no_splash -exit scripts/check_view_netlist.tcl > $$log 2>&1; \
+	  grep '^check_views:' $$log; \
+	  grep -q '^check_views: netlist, parasitics and' $$log || exit 1; \
+	done; done
+	VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(VIEWS_CHECK) sta -no_splash -exit scripts/check_view_models.tcl \
+	  > $(VIEWS_CHECK)/models.log 2>&1
+	@grep '^check_views:' $(VIEWS_CHECK)/models.log
+	@grep -q '^check_views: timing models pass' $(VIEWS_CHECK)/models.log
+	cd $(VIEWS) && sha256sum * > SHA256SUMS
 	@touch $@
 views: $(STAMPS)/views.done
 
@@ -184,7 +211,7 @@ ci: model
 	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only equiv --out build/signoff_equiv_place
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-fault
-	$(MAKE) check-vt check-vt-fault check-xprop check-xprop-fault check-scan check-scan-fault
+	$(MAKE) check-vt check-vt-fault check-xprop check-xprop-fault check-scan check-scan-fault check-touched-fault
 
 clean-flow:
 	rm -rf $(WORK)
@@ -202,3 +229,6 @@ bench:
 
 # Project checks
 include scripts/checks.mk
+
+# ECO revisions
+include flow/revisions.mk
