@@ -76,6 +76,9 @@ set roots [buffer_by_bins $block $enable_net $branch_master scan_en_root 140.0]
 puts "place_repair: scan_en tree of $roots root, $trunks trunk, $branches branch and $leaves leaf buffers"
 
 # Repair slew and load with the test inputs free, then hold them again
+# Estimate the tree's new nets first, because repair_design sees no wire on a net that it did not build and left
+# the root level at 1.0 ns of slew (run r16).
+estimate_parasitics -placement
 repair_design
 foreach port_name {scan_en test_mode} {
   set_case_analysis 0 [get_ports $port_name]
