@@ -15,3 +15,4 @@ r11,RTL 1544f79,6_final (GDS; complete sign-off run: fails rtl ir slack clocks e
 r12,RTL 1544f79,6_final after the repair stage (recorded sign-off run: fails routing drc lvs rtl ir slack clocks electrical),-0.022,-0.069,-0.005,0,30155,23073,r12_routed_repair.rst
 r13,RTL 1544f79 with the synthesis hook,5_1_grt (four threads; logic checks rtl equiv pass),-0.056,-0.504,-0.012,0,,,r13_register_names.rst
 r14,RTL afb3cf1 (predictor select copy) with the synthesis hook,5_1_grt (stopped for run r15),-0.003,-0.014,0.003,0,,,r14_closure_fixes.rst
+r15,RTL 86a46e9 (clamp bits kept),5_1_grt (setup below the stage's limit; clamp logic removed by the floorplan step),-0.087,-0.370,0.009,0,,,r15_clamp_bits.rst

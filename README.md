@@ -85,12 +85,14 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 
 ## Known gaps
 
-- Four mutants survive the bench while both bars pass (29 of 30, and 17 of 20 in control, at 5ffb291). None of
-  them can be seen at the ports. Bit 6 of the busy slice counter matters only with 64 slices open, and the core
-  accepts at most 22 one-block slices behind a held output. A FIFO macro enabled while idle only reads, and no
-  output takes the data. The quantizer's row tag without reset differs only in the cycle after reset, while its
-  valid bit is low. The inverse transform's component tag loaded on the wrong row keeps the value that the
-  other row of the same component loaded one cycle before.
+- Three mutants survive the bench while both bars pass (29 of 30, and 17 of 20 in control, in the CI run of
+  commit 8b27fcb). None of them can be seen at the ports, by the arguments below, which were reasoned from the
+  RTL and not proved. Bit 6 of the busy slice counter
+  matters only with 64 slices open, and the core accepts at most 22 one-block slices behind a held output. The
+  quantizer's row tag without reset differs only in the cycle after reset, while its valid bit is low. The
+  inverse transform's component tag loaded on the wrong row keeps the value that the other row of the same
+  component loaded one cycle before. The fourth survivor of earlier runs, a FIFO macro enabled while idle, is
+  now killed by the read check that `tb/vdcm_enc_checks.sv` binds to the macro model.
 - The forward and inverse transforms each carry a copy of the four-term compressor sum, and the quantizer and
   dequantizer each a carry-save tree of the same form. They were left as they are at RTL freeze.
 - No mode times a change of `scan_en` between shift and capture, because both modes hold it constant. Its tree
