@@ -700,9 +700,10 @@ The core is a 1.6:1 rectangle with its long edges north and south, sized so that
     H = sqrt(A / 1.6)
 
 The ten macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 21.6) = 11,958 um2. With about 9,000 um2 of
-cells, A is some 46,600 um2, which gives about 273 x 171 um. These are the planned numbers. The
-floorplan script computes the outline from the measured synthesised area on every run, so the
-floorplan follows the RTL until it is frozen. The frozen figures are given under RTL freeze below.
+cells, A is some 46,600 um2, which gives about 273 x 171 um. These are the planned numbers. Up to
+RTL freeze the floorplan script computed the outline from the measured synthesised area on every run, so
+the floorplan followed the RTL. Since then ``flow/die_size.tcl`` holds the frozen outline given under RTL
+freeze below, and it reports the starting utilisation of the current netlist on that core.
 
 Stage budget
 ------------
@@ -856,8 +857,8 @@ SLVT cells are limited to 25% of the cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1544f79, the last commit that changed ``rtl/``. Run r07 synthesised it
-with the synthesis settings and constraints of that commit, which later commits left unchanged:
+The RTL was frozen at commit 1544f79. Run r07 synthesised it with the synthesis settings and constraints
+of that commit, which later commits left unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -879,7 +880,26 @@ with the synthesis settings and constraints of that commit, which later commits 
 
 The die keeps a margin of eight rows (2.16 um) on every side of the core for the pins and the outer
 rails. After freeze, an RTL change needs a reason from a report, a review finding or a failing test,
-and the die outline stays as above.
+and the die outline stays as above. Three changes were made after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - afb3cf1
+     - The predictor takes its component select from a copy of its own
+     - The merged launch counter at the west edge drove 700 multiplexer inputs of ``prep_sum`` (runs r11
+       to r13)
+   * - 86a46e9
+     - The clamp bit registers carry a keep attribute
+     - The clamp flag change order needs every sample's clamp bit (see Clamp bits in the base)
+   * - 6133f0f
+     - The component select copy loads through a clock gate of its own
+     - On the free tree it was clocked 70 ps after the ``prep_sum`` registers (run r15)
+
+The same netlist on the frozen core starts at 45.78% utilisation (run r17).
 
 
 Floorplan
@@ -1060,7 +1080,11 @@ netlist of run r12 reconstructed 9 of the 16 samples of a row pair. A flag patch
 have missed clamps in those seven samples (blocks 3 and 19 of ``eco_clamp`` clamp only there), and
 rebuilding them would have cost some 800 to 1,000 cells. From run r15 on, the RTL marks the two clamp
 registers with a keep attribute, so every sample is reconstructed and its clamp bit is in the netlist.
-That costs 2,150 cells in the base (74,403 synthesised cells against 72,253 without it). ``eco2`` takes
+That costs 2,150 cells in the base (74,403 synthesised cells against 72,253 without it). The attribute
+holds only through synthesis. The floorplan step removes logic that drives no output, and in run r15 it
+took out the 17 clamp registers again with 2,433 cells behind them, among them 441 registers of the row 0
+reconstruction. The floorplan hook ``flow/pre_floorplan.tcl`` therefore marks the 17 registers so that the
+removal keeps them and their cone, and ``flow/scan_swap.tcl`` clears the mark after the step. ``eco2`` takes
 its clamp event from the D inputs of these 16 flops.
 
 Cell budget

@@ -75,6 +75,34 @@ set trunks [buffer_by_bins $block $enable_net $branch_master scan_en_trunk 112.0
 set roots [buffer_by_bins $block $enable_net $branch_master scan_en_root 140.0]
 puts "place_repair: scan_en tree of $roots root, $trunks trunk, $branches branch and $leaves leaf buffers"
 
+# Repeat the net to each root buffer every 50 um
+# The root buffers lie up to 270 um from the input buffer at the west edge, and repair_design in this hook did not
+# buffer that net, which left the farthest root at 1.0 ns of slew at SS (runs r16 and r17).
+lassign [$input_buffer getLocation] driver_x driver_y
+set step [expr {50.0 * $dbu}]
+set repeaters 0
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  set hops [expr {int((abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $step)}]
+  set load $iterm
+  for {set hop $hops} {$hop >= 1} {incr hop -1} {
+    set fraction [expr {double($hop) / ($hops + 1)}]
+    set repeater [odb::dbInst_create $block $branch_master scan_en_repeater_$repeaters]
+    set segment [odb::dbNet_create $block scan_en_repeated_$repeaters]
+    $load disconnect
+    $load connect $segment
+    [$repeater findITerm Y] connect $segment
+    [$repeater findITerm A] connect $enable_net
+    $repeater setLocation [expr {int($driver_x + $fraction * ($load_x - $driver_x))}] \
+      [expr {int($driver_y + $fraction * ($load_y - $driver_y))}]
+    $repeater setPlacementStatus PLACED
+    set load [$repeater findITerm A]
+    incr repeaters
+  }
+}
+puts "place_repair: $repeaters repeaters to the root buffers"
+
 # Repair slew and load with the test inputs free, then hold them again
 # Estimate the tree's new nets first, because repair_design sees no wire on a net that it did not build and left
 # the root level at 1.0 ns of slew (run r16).
