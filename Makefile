@@ -33,7 +33,7 @@ ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.t
 ECO_INPUTS := flow/eco_route.tcl flow/layer_rc.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
-.PHONY: help synth floorplan place cts grt route eco final views signoff early check-floorplan check-floorplan-fault ci \
+.PHONY: help synth floorplan place cts grt route eco final views signoff signoff-base early check-floorplan check-floorplan-fault ci \
   clean-flow FORCE
 help:
 	@echo "targets: model bench synth floorplan place cts grt route eco final views signoff early check-floorplan"
@@ -178,10 +178,13 @@ $(STAMPS)/views.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6
 	@touch $@
 views: $(STAMPS)/views.done
 
-# Full sign-off of the final database
-# Run the project's own checks on the final database first, then the sign-off command.
+# Full sign-off of every revision
+# Run the project's own checks on the base's final database first, then the sign-off command, then both ECO
+# revisions, which start from the base's final database.
 FINAL_DB := $(RESULTS)/6_final.odb
-signoff: $(STAMPS)/final.done
+signoff: signoff-base eco1-signoff eco2-signoff
+
+signoff-base: $(STAMPS)/final.done
 	$(MAKE) check-floorplan check-xprop
 	$(MAKE) check-scan check-vt CHECK_DB=$(FINAL_DB) CHECKS_DIR=build/checks_final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/vdcm_enc -j 8

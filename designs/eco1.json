@@ -53,7 +53,7 @@
   "bench": {
     "top": "vdcm_enc_tb",
     "files": [
-      "tb/vdcm_enc_tb.sv"
+      "build/vdcm_enc_eco1/tb/vdcm_enc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -61,9 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=clamp_row0",
-      "+test=reset_apb +seed=4",
-      "+test=apb +seed=5"
+      "+test=eco_quant +revision=eco1",
+      "+test=eco_clamp_flag +revision=eco1",
+      "+test=eco_clamp_clear +seed=11 +revision=eco1",
+      "+test=eco_reset_core +seed=12 +revision=eco1",
+      "+test=eco_reset_apb +seed=13 +revision=eco1",
+      "+test=clamp_row0 +revision=eco1",
+      "+test=apb +seed=5 +revision=eco1",
+      "+test=reset_apb +seed=4 +revision=eco1",
+      "+test=workload +revision=eco1",
+      "+test=stalls +seed=1 +revision=eco1",
+      "+test=random +seed=7 +revision=eco1",
+      "+test=test_mode +seed=8 +revision=eco1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,7 +53,7 @@
   "bench": {
     "top": "vdcm_enc_tb",
     "files": [
-      "tb/vdcm_enc_tb.sv"
+      "build/vdcm_enc_eco2/tb/vdcm_enc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -61,8 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=reset_apb +seed=4",
-      "+test=apb +seed=5"
+      "+test=eco_quant +revision=eco2",
+      "+test=eco_clamp_flag +revision=eco2",
+      "+test=eco_clamp_clear +seed=11 +revision=eco2",
+      "+test=eco_reset_core +seed=12 +revision=eco2",
+      "+test=eco_reset_apb +seed=13 +revision=eco2",
+      "+test=clamp_row0 +revision=eco2",
+      "+test=apb +seed=5 +revision=eco2",
+      "+test=reset_apb +seed=4 +revision=eco2",
+      "+test=workload +revision=eco2",
+      "+test=stalls +seed=1 +revision=eco2",
+      "+test=random +seed=7 +revision=eco2",
+      "+test=test_mode +seed=8 +revision=eco2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -899,7 +899,7 @@ and the die outline stays as above. Three changes were made after freeze:
      - The component select copy loads through a clock gate of its own
      - On the free tree it was clocked 70 ps after the ``prep_sum`` registers (run r15)
 
-The same netlist on the frozen core starts at 45.78% utilisation (run r17).
+The same netlist on the frozen core starts at 45.78% utilisation (run r18).
 
 
 Floorplan
@@ -975,9 +975,18 @@ Repair after routing
 
 Setup, hold and slew misses that remain on the routed database are repaired there by a scripted stage
 (``make eco``), not by a new placement. The stage reads the sign-off's own extraction of the filled routed
-database at SS and FF, lifts the case analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs
-setup and hold with 5 ps of margin, legalises, destroys the wires of every net on a new, moved or resized cell
-and routes them again incrementally. The final stage then reads its result. Run r12 is the first such repair.
+database at SS and FF. With nothing missed it writes the database unchanged. Otherwise it lifts the case
+analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs setup and hold with 5 ps of margin where
+they miss, legalises with every unchanged cell locked, destroys the wires of every net on a new, moved or
+resized cell and routes them again. The final stage then reads its result. The same stage applies a change
+order when ``ECO_SCRIPT`` names its netlist script.
+
+The stage writes its database before it extracts the repaired wires for its own report, because extraction
+drops the detailed router's patch shapes. In run r12 the database was written after extraction, which left
+20,135 M2 minimum-area markers on the routed layout. Note that the detailed router does not limit itself to
+the rerouted nets' region. On a database that already holds routing, its first three passes visit every
+worker tile of the die and route only the nets without wires. Those three passes took most of the 1 h 28 min
+that run r12 spent on 185 cells.
 
 
 ECO readiness
@@ -1125,7 +1134,16 @@ both signs, and ends with a 64x4 slice. ``eco_clamp`` has five clamping blocks w
 blocks or more between them, among them blocks that clamp only in row 0, only in row 1 and only in
 chroma, and its ``flag.hex`` gives the flag bit of every block. Of the base cases, only
 ``clamp_row0`` and ``apb`` code the same in ``eco1`` and ``eco2``. The others hold for the base
-revision only.
+revision only, so the generator writes ECO copies of them from the same pixels and QPs (``eco_stalls``,
+``eco_narrow``, ``eco_edges``, ``eco_inverse``, ``eco_reset`` and ``eco_geometry``). Two more cases hold
+for ``eco2``: ``eco_limits`` sets 12 flat blocks exactly at a limit without clamping and 96 blocks that
+clamp by one code in a single sample, over every sample, component and limit, and ``eco_column`` clamps
+on the one-column DC path.
+
+The ECO testbench is the base testbench with ``eco/eco_tb.patch`` applied to a copy
+(``eco/run_tb.sh REVISION``). It takes the revision as ``+revision=``, codes the ECO copies of the base
+cases under ``eco1`` and ``eco2``, and adds five runs: ``eco_quant``, ``eco_clamp_flag``,
+``eco_clamp_clear``, ``eco_reset_core`` and ``eco_reset_apb``.
 
 References
 ==========

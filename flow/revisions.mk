@@ -10,15 +10,17 @@ REVISION_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: $(REVISIONS) $(foreach step,rtl synth start eco final signoff,$(REVISIONS:%=%-$(step)))
 
-# RTL copy
-# Hash the base RTL and every patch, so that a new patch or RTL edit copies again and a new date does not.
+# RTL and bench copy
+# Hash the base RTL, bench and every patch, so that a new patch or edit copies again and a new date does not.
 $(REVISIONS:%=build/vdcm_enc_%/stamps/rtl.hash): build/vdcm_enc_%/stamps/rtl.hash: FORCE
 	@mkdir -p $(@D)
-	@cat eco/apply.sh $(sort $(wildcard eco/*.patch)) $(sort $(wildcard rtl/*.sv)) | sha256sum > $@.new
+	@cat eco/apply.sh eco/run_tb.sh $(sort $(wildcard eco/*.patch)) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.s* tb/*.sh tb/models/*)) \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "revision inputs changed: $@"; fi
 
 $(REVISIONS:%=build/vdcm_enc_%/stamps/rtl.done): build/vdcm_enc_%/stamps/rtl.done: build/vdcm_enc_%/stamps/rtl.hash
 	eco/apply.sh $* $(call revision_build,$*)
+	ECO_TB_DIR=$(call revision_build,$*) ECO_TB_WRITE_ONLY=1 eco/run_tb.sh $*
 	@touch $@
 
 $(REVISIONS:%=%-rtl): %-rtl: build/vdcm_enc_%/stamps/rtl.done

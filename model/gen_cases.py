@@ -5,7 +5,9 @@ import argparse
 import math
 import os
 import random
+import shutil
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import vdcm_model as vm
@@ -623,6 +625,124 @@ def case_eco_clamp(out_dir):
                revisions=("eco2",))
 
 
+def limit_values(block, component):
+    """P + d of every sample of a component, before the clamp."""
+    decoded = vm.inverse(vm.dequantize(block.levels[component], block.qp))
+    return [[block.pred[component][y][x] + decoded[y][x] for x in range(8)] for y in range(2)]
+
+
+def case_eco_limits(out_dir):
+    rng = random.Random(1013)
+    flat_colours = (WHITE, BLACK, RED, BLUE, GREEN, MAGENTA)
+
+    def code_block(pixels, qp):
+        frame = [[tuple(p) for p in row] for row in pixels]
+        return vm.encode_slice(0, 8, 2, frame, [qp], revision="eco2")[0]
+
+    # Flat saturated blocks reconstruct every sample of one component exactly at a limit without clamping
+    blocks = []
+    for colour in flat_colours:
+        exact = []
+        for qp in range(vm.QP_MAX + 1):
+            result = code_block([[colour] * 8] * 2, qp)
+            limits = [value for component in range(3) for line in limit_values(result, component) for value in line
+                      if value in vm.SAMPLE_RANGE[component]]
+            if not result.clamp_flag() and len(limits) == 16:
+                exact.append(qp)
+        if 0 not in exact or len(exact) < 2:
+            raise RuntimeError(f"flat colour {colour} does not reconstruct at its limit")
+        for qp in (0, rng.choice(exact[1:])):
+            blocks.append(([[colour] * 8] * 2, qp))
+    limit_count = len(blocks)
+
+    # Search each sample position, component and limit for a block that clamps there alone, by exactly one code
+    targets = {}
+    for _ in range(40000):
+        colour = rng.choice(flat_colours)
+        pixels = [[list(colour) for _ in range(8)] for _ in range(2)]
+        for _ in range(rng.randint(1, 3)):
+            y, x, channel = rng.randrange(2), rng.randrange(8), rng.randrange(3)
+            step = rng.randint(1, 200)
+            value = pixels[y][x][channel]
+            pixels[y][x][channel] = value + step if value == 0 else max(value - step, 0)
+        qp = rng.randint(0, vm.QP_MAX)
+        result = code_block(pixels, qp)
+        clamps = [(c, y, x) for c in range(3) for y in range(2) for x in range(8) if result.clamp[c][y][x]]
+        if len(clamps) != 1:
+            continue
+        component, y, x = clamps[0]
+        low, high = vm.SAMPLE_RANGE[component]
+        value = limit_values(result, component)[y][x]
+        if value in (low - 1, high + 1):
+            targets.setdefault((component, y, x, value > high), ([[tuple(p) for p in row] for row in pixels], qp))
+        if len(targets) == 3 * 16 * 2:
+            break
+    if len(targets) < 3 * 16 * 2:
+        raise RuntimeError(f"eco_limits: only {len(targets)} of 96 single-sample clamps found")
+    blocks += [targets[key] for key in sorted(targets)]
+
+    slices = [(8, 2)] * len(blocks)
+    frames = [[list(pixels[0]), list(pixels[1])] for pixels, _ in blocks]
+    qps = [qp for _, qp in blocks]
+    write_case(out_dir, "eco_limits", slices, frames, qps,
+               {"limit_blocks": limit_count, "single_clamp_blocks": len(blocks) - limit_count},
+               ["Every slice is one block of 8x2. flag.hex has one line per block, 1 when some reconstructed",
+                f"sample of the block clamps. Blocks 0 to {limit_count - 1} are flat white, black, red, blue, green and",
+                "magenta, at QP 0 and one other QP, and reconstruct every sample of one component exactly at",
+                "its limit without clamping. Each later block clamps in one sample alone, one code beyond a",
+                "limit, in the order Y, Co, Cg, then row, column and lower before upper limit."],
+               revisions=("eco2",))
+
+
+def case_eco_column(out_dir):
+    rng = random.Random(1014)
+    lows = {0: BLACK, 1: BLUE, 2: MAGENTA}
+    frame = []
+    qps = []
+
+    # Stack a block that clamps at the lower limit in one bottom-row sample above a flat block at QP 0, for every
+    # sample and component. The flat block takes its DC prediction from the one-column sum of the row above.
+    for component in range(3):
+        low = vm.SAMPLE_RANGE[component][0]
+        for x in range(8):
+            for _ in range(20000):
+                pixels = [[list(lows[component]) for _ in range(8)] for _ in range(2)]
+                for _ in range(rng.randint(1, 4)):
+                    y, column, channel = rng.randrange(2), rng.randrange(8), rng.randrange(3)
+                    pixels[y][column][channel] = 1023 - pixels[y][column][channel]
+                qp = rng.randint(16, vm.QP_MAX)
+                follower = [[lows[component]] * 8] * 2
+                trial = frame + [[tuple(p) for p in row] for row in pixels] + [list(line) for line in follower]
+                results = vm.encode_slice(0, 8, len(trial), trial, qps + [qp, 0], revision="eco2")
+                if limit_values(results[-2], component)[1][x] < low:
+                    frame = trial
+                    qps += [qp, 0]
+                    break
+            else:
+                raise RuntimeError(f"eco_column: no lower clamp found in component {component}, sample {x}")
+
+    write_case(out_dir, "eco_column", [(8, len(frame))], [frame], qps,
+               notes=["One slice of one block column. Each even block clamps at the lower limit in sample x of its",
+                      "bottom row, for x = 0 to 7 in Y, Co and Cg in turn, and the flat block below it is coded",
+                      "at QP 0 from that row."],
+               revisions=("eco2",))
+
+
+def eco_copy(name):
+    """Writer of case eco_NAME, the pixels and QPs of base case NAME coded by eco1 and eco2."""
+    def write(out_dir):
+        work = tempfile.mkdtemp(prefix="vdcm_eco_copy_")
+        try:
+            CASES[name](work)
+            slices, frames, _, qps, _, _ = vm.read_case(os.path.join(work, name))
+        finally:
+            shutil.rmtree(work)
+        write_case(out_dir, f"eco_{name}", slices, frames, qps,
+                   notes=[f"The pixels and QPs of case '{name}', coded by the eco revisions."],
+                   revisions=("eco1", "eco2"))
+    return write
+
+
 CASES = {
     "workload": case_workload,
     "narrow": case_narrow,
@@ -636,7 +756,10 @@ CASES = {
     "random": case_random,
     "eco_quant": case_eco_quant,
     "eco_clamp": case_eco_clamp,
+    "eco_limits": case_eco_limits,
+    "eco_column": case_eco_column,
 }
+CASES.update({f"eco_{name}": eco_copy(name) for name in ("stalls", "narrow", "edges", "inverse", "reset", "geometry")})
 
 
 def main():

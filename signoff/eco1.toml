@@ -25,3 +25,15 @@ gds = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/6_final.gds"
 start = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/5_3_fillcell.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
+
+# Macro access checks and the other base runs
+[[extra_bench]]
+top = "vdcm_enc_tb"
+files = ["build/vdcm_enc_eco1/tb/vdcm_enc_tb.sv", "build/vdcm_enc_eco1/tb/vdcm_enc_checks.sv"]
+plusargs = ["+test=stalls +seed=1 +revision=eco1", "+test=reset_core +seed=3 +revision=eco1"]
+
+[[extra_bench]]
+top = "vdcm_enc_tb"
+files = ["build/vdcm_enc_eco1/tb/vdcm_enc_tb.sv"]
+plusargs = ["+test=narrow +revision=eco1", "+test=edges +revision=eco1", "+test=inverse +revision=eco1",
+  "+test=geometry +revision=eco1"]

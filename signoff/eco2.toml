@@ -44,3 +44,15 @@ except = [
 ]
 reason = """the seven flops of the clamp flag join existing leaves: the event, the flag and the clear pulse on the free \
 clk tree, the pending clear, its shadow and both synchroniser stages on the pclk tree"""
+
+# Macro access checks and the other base runs
+[[extra_bench]]
+top = "vdcm_enc_tb"
+files = ["build/vdcm_enc_eco2/tb/vdcm_enc_tb.sv", "build/vdcm_enc_eco2/tb/vdcm_enc_checks.sv"]
+plusargs = ["+test=stalls +seed=1 +revision=eco2", "+test=reset_core +seed=3 +revision=eco2"]
+
+[[extra_bench]]
+top = "vdcm_enc_tb"
+files = ["build/vdcm_enc_eco2/tb/vdcm_enc_tb.sv"]
+plusargs = ["+test=narrow +revision=eco2", "+test=edges +revision=eco2", "+test=inverse +revision=eco2",
+  "+test=geometry +revision=eco2"]

@@ -61,10 +61,14 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make views` | Clock tree, global routing, detailed routing, timing repair on the routed database with its sign-off parasitics, GDS and the hand-off views |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global routing, detailed routing, timing repair on the routed database with its sign-off parasitics, and the final database with its GDS |
 | `make check-scan`, `make check-xprop`, `make check-vt` | Scan shift through every chain, four-state reset simulation, SLVT share; each has a `-fault` target that must fail |
-| `make signoff` | The project's checks on the final database, then the complete sign-off run (add `--record` by hand for a recorded run) |
+| `make signoff` | Every revision from a clean checkout: the project's checks on the base's final database and its complete sign-off run (`make signoff-base`, add `--record` by hand for a recorded run), then `make eco1-signoff` and `make eco2-signoff` |
+| `make eco1`, `make eco2` | The ECO revisions: the patched RTL copy, its synthesis, the change order on the previous revision's final database (`eco/eco1.tcl`, `eco/eco2.tcl` through the repair stage), the final database and GDS, in `build/vdcm_enc_eco1` and `build/vdcm_enc_eco2` |
+| `make eco1-signoff`, `make eco2-signoff` | The project's checks and the sign-off run of a revision (`-D revision=eco1`), then the touched-cell count (`eco/touched_cells.py`, at most 200) |
+| `make check-touched-fault` | Shows the touched-cell count failing on reports over the limit or without a figure |
 | `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the equivalence of the placed netlist with the synthesised one, the early sign-off and every project check above with its fault target |
+| `make views` | The hand-off views of a revision's final database (`BUILD=`, `SIGNOFF_VARS=` for an ECO revision): GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist, and stand-alone SDC for each mode and corner |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
 
@@ -72,14 +76,16 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 
 | Folder | Contents |
 |---|---|
-| `doc/` | The design plan (specification, floorplan and clocking), the interface specification and the design review |
+| `doc/` | The design plan (specification, floorplan and clocking), the interface specification, the design review and the integration guide |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact Python model, case generator and checks, line buffer cycle model |
 | `tests/cases/` | Test vectors written by `model/gen_cases.py` |
 | `tb/` | Self-checking testbench and the project's model of the 128x64 SRAM |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Flow settings by stage and the Tcl hooks |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `signoff/` | Sign-off configuration with a file for each revision, and the specification's locked limits |
+| `designs/` | Design descriptions of the ECO revisions for the sign-off |
+| `eco/` | RTL and testbench patches of the change orders, their netlist scripts and the touched-cell count |
 | `scripts/` | The project's own checks and the layout picture script |
 | `runs/` | Run table and one record for each run that decided something |
 
