@@ -62,13 +62,27 @@ proc eco_report {tag} {
 }
 
 read_signoff_parasitics
+
+# Rename every net that has the name of an instance
+# post_cts.tcl gives each clock gate's delay buffer and its output net one name. A Verilog module holds nets and
+# instances in one name space, so the sign-off's netlist lost those nets and found no parasitics for them (run
+# r18). The rename changes no shape.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "eco_route: $renamed nets renamed apart from their instances"
+
 lassign [eco_report "routed, sign-off parasitics, before repair"] setup hold
 set electrical [electrical_misses]
 puts "eco_route: $electrical slew and capacitance misses with scan_en and test_mode free"
 
 set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
 if {$eco_script eq "" && $setup >= 0 && $hold >= 0 && $electrical == 0} {
-  puts "eco_route: no setup or hold miss; the routed database is written unchanged"
+  puts "eco_route: no setup or hold miss; the routed database is written with no change but the net names"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "eco_route: written"
   exit
