@@ -657,6 +657,14 @@ registers are more than 20 ps early, in up to three rounds, and moves every leaf
 lie more than 20 um from it on average to their centre. The hold repair that follows pays for the
 delay on the paths into the delayed trees.
 
+In run r18 the tree holds 1,316 buffers, 42 of them delay buffers in front of gates, and 58 clock gates.
+The mean register latency of ``clk`` is 416 ps at SS, and the latencies of all registers spread over 94.6 ps.
+Two figures still miss their limits. The free tree, whose root the tree builder delays by four buffers to match
+the gated branches, clocks the 31 first-stage pass-through registers up to 55.4 ps after the mean, against a
+port skew limit of 45.5 ps. And 24 clock pins, the FIFO's reserved-count registers the worst, see 91.6 ps of
+slew at TT against 60 ps. The delay buffers also cost setup where a delayed tree launches into a clock gate
+that is not delayed (``u_pix_in.seg_odd`` into ``u_line_buf.u_gate_odd``, -12.0 ps in run r18).
+
 Scan
 ----
 
@@ -840,8 +848,9 @@ feed points:
      - 2.34% (16.4 mV)
 
 M8 at 10.8 um is the grid, because it brings both rails within the limit with a quarter of it to spare
-and M8 carries no signals. Halving the M9 pitch as well gains only 0.6 mV. The worst VSS point is now the
-FIFO macro at the east edge (268.2, 140.0 um).
+and M8 carries no signals. Halving the M9 pitch as well gains only 0.6 mV. On the routed layout of run r18,
+built with this grid, the drop is 1.31% (9.2 mV) on VDD at the FIFO macro (268.2, 116.6 um) and 2.53% (17.7
+mV) on VSS at the pass-through output buffers at the south edge (147.0, 2.7 um).
 
 Cell count
 ----------
@@ -961,6 +970,9 @@ The pass-through bus crosses the cluster north to south on M5 and M7, which pass
 Signals route on M1 to M7. The power grid uses M1 and M2 rails and straps up to M9. The sign-off feeds
 each rail at the points where the chip grid will land, not along every strap.
 
+In run r18 the cells and macros fill 45.78% of the core at the start and 51.1% after routing, with 90,894
+placed cells and 646,768 um of signal wire, most of it on M3 (169,116 um) and M4 (149,743 um) and none on M1.
+
 
 One flat level
 ==============
@@ -987,6 +999,11 @@ drops the detailed router's patch shapes. In run r12 the database was written af
 the rerouted nets' region. On a database that already holds routing, its first three passes visit every
 worker tile of the die and route only the nets without wires. Those three passes took most of the 1 h 28 min
 that run r12 spent on 185 cells.
+
+In run r18 the stage changed 107 cells (9 slew buffers, 7 cells resized for slew and 18 for setup, 73 hold
+buffers), and its route stopped in the third pass with DRT-1231 on a scan enable pin of an unchanged flop,
+whose net had kept its wire. The stage must also destroy the wires of the nets that the router names
+and route again, which it does not do yet.
 
 
 ECO readiness

@@ -16,3 +16,6 @@ r12,RTL 1544f79,6_final after the repair stage (recorded sign-off run: fails rou
 r13,RTL 1544f79 with the synthesis hook,5_1_grt (four threads; logic checks rtl equiv pass),-0.056,-0.504,-0.012,0,,,r13_register_names.rst
 r14,RTL afb3cf1 (predictor select copy) with the synthesis hook,5_1_grt (stopped for run r15),-0.003,-0.014,0.003,0,,,r14_closure_fixes.rst
 r15,RTL 86a46e9 (clamp bits kept),5_1_grt (setup below the stage's limit; clamp logic removed by the floorplan step),-0.087,-0.370,0.009,0,,,r15_clamp_bits.rst
+r16,RTL 6133f0f (gated select copy; clamp logic kept),3_place then stopped in the tree (scan_en root levels 1.03 ns of slew),-0.011,-0.029,,,,,r18_routed_signoff.rst
+r17,RTL 6133f0f with the tree's nets estimated before repair,3_place then stopped in the tree (the same 1.03 ns),-0.011,-0.029,,,,,r18_routed_signoff.rst
+r18,RTL 6133f0f flow 5f3033f (clamp logic kept; scan_en root repeaters),5_3_fillcell routed clean; repair stage stopped (DRT-1231); recorded sign-off of the routed database,-0.012,-0.049,-0.001,0,0,23629,r18_routed_signoff.rst

@@ -8,40 +8,41 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 
 ![Routed layout](doc/vdcm_enc_routed.png)
 
-The picture shows the routed design of run r11 (SRAM row along the south edge, coefficient FIFO at the east
+The picture shows the routed design of run r18 (SRAM row along the south edge, coefficient FIFO at the east
 edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from
-the final DEF.
+the DEF of that database.
 
-The design is routed and streamed to GDS, and it is not signed off. The RTL is frozen at 1544f79 (see RTL
-freeze in the design plan). Run r11 routed the global route database of run r10 clean and went through a
-complete sign-off run in both modes at SS, TT and FF. Routing, DRC, LVS, equivalence, gate-level simulation,
-crossings, power and the bench checks passed, and setup at SS (-76.5 ps), hold, the `scan_en` slew, two clock
-tree figures, the `rtl` check and the drop analysis failed. Run r12 repaired the routed database (`make eco`)
-and went through the recorded sign-off run: setup rose to -22.5 ps and hold to -4.8 ps, but the repaired
-database breaks routing rules that run r11 kept, and its GDS lost nine M2 wires. Every miss of run r12 is
-listed in `signoff/pending` with its figure and cause. The next full run starts from synthesis, with the hook
-that keeps register names.
+The design is routed and streamed to GDS, and it is not signed off. Run r18 (commit 5f3033f) took the base from
+synthesis to a routed database with no router violation. Its sign-off run, on the routed database before the
+repair stage with the 42 nets that shared an instance's name renamed (see the run record), passed routing, DRC,
+LVS, equivalence with the synthesised netlist and with the RTL, crossings, IR drop, power, gate-level simulation
+and the bench checks. It missed setup at SS by 12.0 ps on 8 endpoints, hold at FF by 0.7 ps on 2 scan shift
+endpoints, the slew limit on 32 data pins, port skew on 31 pass-through registers and clock slew at TT on 24
+registers. The repair stage fixed the first three on that database, but its incremental detailed route stopped
+with DRT-1231 on an untouched scan enable pin, so no repaired database exists yet. Every miss is listed in
+`signoff/pending` with its figure and cause, and `runs/signoff.csv` holds the figures of this run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r11 sign-off (bench), RTL 1544f79 |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -22.5 ps, 5 endpoints (-76.5 ps before the repair, r11) | r12 sign-off, flow 2f10861 |
-| Hold at SS, TT and FF | met | -4.8 ps at FF, 3 `pix_data` input endpoints (-17.3 ps in r11) | r12 sign-off, flow 2f10861 |
-| Clock tree | port skew within 5% of the period, sharp edges | port skew 46.5 ps (limit 45.5), clock slew 112.4 ps at TT (limit 60) on ten registers | r12 sign-off |
-| Logic cells | about 50,000; sign-off allows 150,000 | 71,909 synthesised (69,641 without buffers and ties), 86,182 placed | r07 synthesis, r11, 1544f79 |
-| Macro area | 11,958 um2 | 11,958.1 um2 | r11 sign-off, 1544f79 |
-| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), 45.01%; 49.9% after routing | r07 floorplan, r11 sign-off |
-| SLVT share | at most 25% of cells | 10.77% of the final cells (9,286 of 86,182) | `make check-vt` on the r11 database |
-| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | r11 sign-off, RTL 1544f79 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | r11 sign-off, RTL 1544f79 |
-| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r11 sign-off |
-| Final netlist equal to the RTL | proved | 413 of 413 outputs proved; 486 registers' next states differ (register names, see Known gaps); passes with the synthesis hook at global route | r11 sign-off; r13 global route |
-| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 (synthesised and final netlists, four starts each) | r11 sign-off |
-| Routing, DRC, LVS, antennas | clean | r11: routing, DRC and LVS pass. r12: 30,155 routing rule markers, 9 M2 wires missing from the GDS, 4 DRC rules broken in the sampled windows. The kit has no antenna rules for the sign-off, and the router's check found 0 | r11 and r12 sign-off |
-| Static IR drop | 3% per rail | VDD 3.06% (21.4 mV, at the pass-through output buffers on the south edge), VSS 2.70% | r12 sign-off |
-| Power on the bench workload | | 73.5 mW at TT, of which 53.0 mW in the macros | r11 sign-off |
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r18 sign-off (bench), 5f3033f |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | -12.0 ps, 8 endpoints (clock gate enable of `u_line_buf.u_gate_odd`) | r18 sign-off, 5f3033f |
+| Hold at SS, TT and FF | met | -0.7 ps at FF, 2 scan shift endpoints; +6.7 ps at SS, +4.3 ps at TT | r18 sign-off, 5f3033f |
+| Clock tree | port skew within 5% of the period, sharp edges | port skew 55.4 ps at SS (limit 45.5) on 31 `u_pass_through.stage1` registers; clock slew 91.6 ps at TT (limit 60) on 24 registers; insertion 416 ps at SS | r18 sign-off, 5f3033f |
+| Logic cells | about 50,000; sign-off allows 150,000 | 74,587 synthesised (72,241 logic cells), 90,894 placed | r18 sign-off, 5f3033f |
+| Macro area | 11,958 um2 | 11,958.1 um2 | r18 sign-off |
+| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), frozen at RTL freeze; 45.78% at the start, 51.1% after routing | r18 sign-off, `make check-floorplan` on r18 |
+| SLVT share | at most 25% of cells | 10.70% of the final cells (of 90,894) | `make check-vt` on the r18 routed database |
+| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | r18 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30; 18 of 20 in control with the FIFO read check, 17 of 20 by the design's own bench alone | r18 sign-off |
+| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r18 sign-off |
+| Final netlist equal to the RTL | proved | proved; 10 of 35,075 compare points rest on 20,000 random cycles | r18 sign-off |
+| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 | r18 sign-off |
+| Routing, DRC, LVS, antennas | clean | routing, DRC (101 sampled windows) and LVS pass; the kit has no antenna rules for the sign-off | r18 sign-off |
+| Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.53% (17.7 mV, pass-through output buffers) | r18 sign-off |
+| Power on the bench workload | | 74.8 mW at TT, of which 53.0 mW in the macros | r18 sign-off |
+| Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r18 routed database |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -91,27 +92,29 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 
 ## Known gaps
 
-- Three mutants survive the bench while both bars pass (29 of 30, and 17 of 20 in control, in the CI run of
-  commit 8b27fcb). None of them can be seen at the ports, by the arguments below, which were reasoned from the
-  RTL and not proved. Bit 6 of the busy slice counter
-  matters only with 64 slices open, and the core accepts at most 22 one-block slices behind a held output. The
-  quantizer's row tag without reset differs only in the cycle after reset, while its valid bit is low. The
-  inverse transform's component tag loaded on the wrong row keeps the value that the other row of the same
-  component loaded one cycle before. The fourth survivor of earlier runs, a FIFO macro enabled while idle, is
-  now killed by the read check that `tb/vdcm_enc_checks.sv` binds to the macro model.
+- Three mutants survive the bench while both bars pass (29 of 30, and 17 of 20 in control by the design's own
+  bench alone, in run r18). None of them can be seen at the ports, by the arguments below, which were reasoned
+  from the RTL and not proved. Bit 6 of the busy slice counter matters only with 64 slices open, and the core
+  accepts at most 22 one-block slices behind a held output. The quantizer's row tag without reset differs only
+  in the cycle after reset, while its valid bit is low. The inverse transform's component tag loaded on the
+  wrong row keeps the value that the other row of the same component loaded one cycle before. A fourth, a FIFO
+  macro enabled while idle, is killed only by the read check that `tb/vdcm_enc_checks.sv` binds to the macro
+  model, which the sign-off runs as an extra bench (18 of 20 with it). At a release only the design's own
+  bench counts.
 - The forward and inverse transforms each carry a copy of the four-term compressor sum, and the quantizer and
   dequantizer each a carry-save tree of the same form. They were left as they are at RTL freeze.
 - No mode times a change of `scan_en` between shift and capture, because both modes hold it constant. Its tree
   takes some 600 ps at SS in the placement estimate, against the 10 ns test period.
-- The `rtl` check fails on the database of run r11 (486 registers' next states, 102 macro inputs), while it
-  proves all 413 outputs equal to the RTL. Synthesis widens register arrays that are written whole into wide
-  words, which renames their flops, and it resolves the X of the quantizer's out-of-range QP table reads into
-  constant and merged flops. The hook `flow/synth_canonicalize.tcl` prevents both, and the check passed with it on
-  the global route netlist of run r13, but no routed database has it yet.
-- The repair stage (`make eco`) left 30,155 routing rule markers and DRC markers on the database of run r12,
-  although its detailed route reported none, and the stream-out of that database dropped nine M2 wires. The
-  cause is not found, so the stage's result must be checked by the sign-off before it is handed off. Its
-  incremental detailed route also reroutes the whole die (1 h 28 min in run r12).
+- The repair stage (`make eco`) did not finish on the routed database of run r18. Its incremental detailed route
+  stopped with DRT-1231 on a scan enable pin of an unchanged flop beside the repaired cells, and each of its
+  first three passes visits the whole die (about 10 to 16 minutes each). The cause of the rule markers of run
+  r12 is found and fixed: the stage wrote its database after extraction, which rewrites every net's wires.
+  `make final` therefore stops at the repair stage until it routes the nets that the router names again.
+- The clock gate delay buffers of `flow/post_cts.tcl` share their names with their output nets, which the
+  sign-off's netlist cannot hold. The repair stage renames the nets, and the clock tree script was left as it is
+  so that run r18's stages keep their stamps.
+- The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
+  buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
