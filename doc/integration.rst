@@ -110,17 +110,18 @@ they are written into the constraints of each corner as ``set_clock_latency``.
      - TT
      - FF
    * - ``clk``
-     - ``<r15: clk SS>``
-     - ``<r15: clk TT>``
-     - ``<r15: clk FF>``
+     - 415.7 ps
+     - 311.5 ps
+     - 252.9 ps
    * - ``pclk``
-     - ``<r15: pclk SS>``
-     - ``<r15: pclk TT>``
-     - ``<r15: pclk FF>``
+     - 86.1 ps
+     - 61.3 ps
+     - 47.6 ps
 
-For orientation, the sign-off run of run r11 measured the mean ``clk`` arrival at SS at 409.5 ps, with the
-BUFx2 driver of the sign-off constraints on the pin. The sign-off holds the port registers within 5% of the
-period (45.5 ps) of the mean, and run r12 had them within 46.5 ps.
+The table gives the sign-off run of run r18, with the BUFx2 driver of the sign-off constraints on the pin, so
+the constraints that ``make views`` writes without that driver carry slightly smaller figures. The sign-off
+holds the port registers within 5% of the period (45.5 ps) of the mean. Run r18 had 31 first-stage pass-through
+registers up to 55.4 ps late, which is an open item of the block.
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0. In scan shift both are 1, both clocks run
 at 10 ns, and the block shifts 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``pclk``
@@ -265,13 +266,14 @@ and 1 mW for each 128x64 macro.
    * - 1.31% (9.2 mV) and 2.43% (17.0 mV)
      - M8 at 10.8 um, M9 at 21.6 um
      - Grid analysis on the layout of run r11 (design plan, Static IR drop)
-   * - ``<r15: VDD drop>`` and ``<r15: VSS drop>``
+   * - 1.31% (9.2 mV) and 2.53% (17.7 mV)
      - M8 at 10.8 um, M9 at 21.6 um
-     - Sign-off run of the final layout
+     - Sign-off run of run r18
 
-The worst VSS point is the FIFO macro at the east edge, near (268.2, 140.0) um. On the bench workload the
-block draws 73.5 mW at TT, 53.0 mW of it in the macros (sign-off run of run r11), which is about 105 mA a rail
-at 0.7 V.
+On the layout of run r18 the worst VDD point is the FIFO macro at the east edge (268.2, 116.6 um) and the worst
+VSS point the pass-through output buffers at the south edge (147.0, 2.7 um). On the bench workload the block
+draws 74.8 mW at TT, 53.0 mW of it in the macros (sign-off run of run r18), which is about 107 mA a rail at
+0.7 V.
 
 
 Views

@@ -155,7 +155,12 @@ Sign-off
 
 That verdict is from the run against the pending list of run r12: ``rtl``, ``routing``, ``ir``, ``drc`` and ``lvs``
 failed only because their rows found nothing to fail, and ``record`` because runs/signoff.csv still held run
-r12. With the pending list rewritten for this run, the recorded run gave SIGNOFF_VERDICT
+r12. With the pending list rewritten for this run, the recorded run (``--record``, eight cores) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vdcm_enc (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen,
+     antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +237,11 @@ The worst hold path at FF is a scan shift connection between two distant registe
                               0.0080    0.2846   clock uncertainty
                                         0.2798   data required time
                                        -0.0007   slack (VIOLATED)
+
+``make views`` ran on the same final database (``BUILD`` pointing at it, with a copy of the configuration that
+points there too) and wrote the GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the constraints of both
+modes at each corner, with all 54 of its own checks passing. Its constraints put the mean ``clk`` arrival,
+measured with no driver on the pin, into ``set_clock_latency``.
 
 Not done in this run: a repaired database, and so the closure of setup, hold and slew; the port skew of the
 pass-through's first stage and the clock slew at the FIFO's reserved-count registers, which need the clock tree
