@@ -1138,7 +1138,10 @@ counted against ``eco1``.
        the clear, the write decode and the read select, and some 6 buffers on the wire from the loop to
        the APB registers.
 
-Both stay within the 200 cells of an ECO.
+Both stay within the 200 cells of an ECO. The netlist scripts ``eco/eco1.tcl`` and ``eco/eco2.tcl`` add 106
+and 34 cells to the placed base of run r18, before legalisation and timing repair. ``eco1`` needs 16 more than
+the estimate, because synthesis merged the low positive offset bits into bits 13 and 14, so that one gate in
+each lane serves several bits and is copied (8 cells), and the select nets need tap buffers.
 
 Model and cases
 ---------------
