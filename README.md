@@ -18,15 +18,16 @@ repair stage with the 42 nets that shared an instance's name renamed (see the ru
 LVS, equivalence with the synthesised netlist and with the RTL, crossings, IR drop, power, gate-level simulation
 and the bench checks. It missed setup at SS by 12.0 ps on 8 endpoints, hold at FF by 0.7 ps on 2 scan shift
 endpoints, the slew limit on 32 data pins, port skew on 31 pass-through registers and clock slew at TT on 24
-registers. The repair stage fixed the first three on that database, but its incremental detailed route stopped
-with DRT-1231 on an untouched scan enable pin, so no repaired database exists yet. Every miss is listed in
+registers. The repair stage met the first three in its own analysis with 107 changed cells, but its
+incremental detailed route stopped with DRT-1231 on an untouched scan enable pin, so no repaired database
+exists yet. Every miss is listed in
 `signoff/pending` with its figure and cause, and `runs/signoff.csv` holds the figures of this run.
 
 The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag) are specified,
 modelled and patched. Their netlist scripts add 106 and 34 cells on the placed base of run r18; on a placed base
 of the RTL before the predictor's clock gate change (86a46e9) they were proved equal to the resynthesised
-revisions by the sign-off's `equiv` and `rtl` checks. Their testbench passes 17 of 17 runs on each revision. Neither has been applied to a routed database yet, so there is no ECO revision to sign off and no
-release.
+revisions by the sign-off's `equiv` and `rtl` checks. Their testbench passes 17 of 17 runs on each revision.
+Neither has been applied to a routed database yet, so there is no ECO revision to sign off and no release.
 
 ## Targets and results
 
