@@ -382,10 +382,13 @@ proc port_registers {} {
 
 # Drive late port registers' leaves from one level higher
 # The tree builder clusters leaves loosely, and in run r21 four leaves of the pass-through's second stage in the
-# south channel hung on level-4 buffers 80 to 130 um away. Their 20 registers came 48 to 67 ps after the mean
-# register latency in this estimate and up to 52.9 ps in sign-off, against a port skew limit of 45.5 ps. A leaf
-# whose port registers come more than 45 ps after the mean takes its parent's input net instead. It is done once,
-# because a second round on run r21's tree database loaded the level-3 nets so much that other leaves came late.
+# south channel hung on level-4 buffers 80 to 130 um away. Their registers came up to 52.9 ps after the mean
+# register latency in sign-off, against a port skew limit of 45.5 ps, but only 30 to 43 ps here, because this
+# estimate runs short on long leaf wires. A leaf whose port registers come more than 30 ps after the mean and whose
+# driver stands more than 75 um away therefore takes its driver's input net instead. Nearer leaves keep their
+# driver, because in a trial on run r24's tree the pixel input's geometry leaves, 35 ps late with their drivers
+# close by, came 55 ps late when driven straight from their clock gate. It is done once, because a second round on
+# run r21's tree database loaded the level-3 nets so much that other leaves came late.
 set port_flops [port_registers]
 set mean [mean_clock_arrival clk slow]
 set late_leaves [dict create]
@@ -395,24 +398,25 @@ foreach inst $port_flops {
   if {![dict exists $latency clk slow]} continue
   set offset [expr {[sta::time_sta_ui [dict get $latency clk slow]] - $mean}]
   set leaf [[$inst findITerm CLK] getNet]
-  if {$offset > 45.0 && (![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $offset)} {
+  if {$offset > 30.0 && (![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $offset)} {
     dict set late_leaves [$leaf getName] $offset
   }
 }
+set skipped 0
 dict for {name offset} $late_leaves {
   set buffer [[[$block findNet $name] getFirstOutput] getInst]
   set parent [[[$buffer findITerm A] getNet] getFirstOutput]
-  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-    puts "post_cts: $name [format %.1f $offset] ps late, with no buffer above it to skip"
-    continue
-  }
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+  set distance [expr {[manhattan [$buffer getLocation] [[$parent getInst] getLocation]] / double($dbu)}]
+  if {$distance <= 75.0} continue
   set above [[[$parent getInst] findITerm A] getNet]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $above
-  puts "post_cts: $name [format %.1f $offset] ps late, now driven from [$above getName]"
+  incr skipped
+  puts "post_cts: $name [format %.1f $offset] ps late, [format %.1f $distance] um from its driver, now driven from [$above getName]"
 }
 estimate_parasitics -placement
-puts "post_cts: [dict size $late_leaves] leaves of late port registers driven from one level higher"
+puts "post_cts: $skipped leaves of late port registers driven from one level higher"
 
 # Widen the hold margin on input port paths
 # In run 11 the pix_data registers missed hold at FF by 17 ps in sign-off while the flow's estimate after its hold
