@@ -237,6 +237,10 @@ check-floorplan-fault: place
 	if FLOORPLAN_SETTINGS=$(WORK)/floorplan_fault.mk $(CHECK_FLOORPLAN) > $(WORK)/check_floorplan_fault.log 2>&1; \
 	then echo "check-floorplan-fault: the check passed on a wrong aspect"; exit 1; \
 	else grep "FAIL aspect" $(WORK)/check_floorplan_fault.log; fi
+	@# Hold the first pass-through stage to a band shallower than the hook's: the check must fail
+	if STAGE1_DEPTH_UM=2 FLOORPLAN_SETTINGS=flow/floorplan.mk $(CHECK_FLOORPLAN) > $(WORK)/check_floorplan_fault2.log 2>&1; \
+	then echo "check-floorplan-fault: the check passed with a 2 um band"; exit 1; \
+	else grep "FAIL pass_through_stage1" $(WORK)/check_floorplan_fault2.log; fi
 
 # Continuous integration
 ci: model

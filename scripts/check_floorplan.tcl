@@ -228,6 +228,21 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $pin_failures]}] \
   "$signal_pins signal pins, misplaced: [expr {[llength $pin_failures] ? [lrange $pin_failures 0 9] : {none}}]"
 
+# Check the first pass-through stage at the north edge
+# The placement hook holds these registers in an 8 um band below their pins, and detailed placement may move
+# them by a row or two, so 10 um is allowed. The fault target passes a smaller depth.
+set stage1_depth [expr {[info exists ::env(STAGE1_DEPTH_UM)] ? $::env(STAGE1_DEPTH_UM) : 10.0}]
+set stage1_count 0
+set stage1_deepest 0.0
+foreach inst [$block getInsts] {
+  if {![string match {u_pass_through.stage1*} [$inst getName]]} continue
+  incr stage1_count
+  set stage1_deepest [expr {max($stage1_deepest, [um [expr {[$core yMax] - [[$inst getBBox] yMax]}]])}]
+}
+verdict pass_through_stage1 [expr {$stage1_count == 272 && $stage1_deepest <= $stage1_depth}] \
+  [format "%d of 272 first-stage registers, deepest %.2f um below the north core edge, at most %.1f" \
+  $stage1_count $stage1_deepest $stage1_depth]
+
 # Trace the scan chains
 # Repair may buffer a chain net, so each link is followed through buffers and inverters to the next scan input.
 proc next_scan_inputs {net} {
