@@ -55,8 +55,56 @@ finished the paths that the route had moved:
 
 The stage's own count of changed cells is 132 (120 in the repair stage and 12 swaps), against 200.
 
-Not finished
-------------
+Sign-off
+--------
 
-The final stage was still running when this record was written, so the revision has no sign-off, and no
-touched-cell count from the sign-off's frozen figures yet. The figures above are the flow's own extraction.
+The final stage finished after the record above was first written, and the revision's sign-off
+(``signoff run signoff/vdcm_enc.toml -D revision=eco1 -j 6 --record`` at commit f717d58, with the
+project's scan and Vt checks first) read:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  slack        fail pending/setup/*: nothing fails under the pending row vdcm_enc-eco1:slack:setup/*
+   FAIL  electrical   fail pending/slew/*: nothing fails under the pending row vdcm_enc-eco1:electrical:slew/*
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.05317 ns (at most 0.04545), u_pass_through.pt_out[160]
+   SIGNOFF FAIL vdcm_enc-eco1 (not signed off): 26 passed; failed: slack, electrical; open: clocks
+   touched_cells: PASS 129 cells touched
+
+Both failures are pending rows left from run r20 whose misses are gone: setup is +6.7 ps at SS and hold
++11.8 ps at FF, and no slew or capacitance limit is broken. The rows are removed, which leaves the revision
+OPEN on the port skew that it takes from run r22's clock tree, frozen by the change order (53.2 ps at SS, 17
+registers, against 52.8 ps in the base). The scan shift check passed on all 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r22 (base)
+     - Run r23 (eco1)
+   * - Setup at SS, ps
+     - +6.0
+     - +6.7
+   * - Hold at FF, ps
+     - +11.4
+     - +11.8
+   * - Port skew at SS, ps
+     - 52.8
+     - 53.2
+   * - Cells added, removed, resized, moved
+     -
+     - 117, 0, 12, 0 (129)
+   * - Wire length, um
+     - 670,676
+     - 673,356
+   * - Power, mW
+     - 75.1
+     - 75.1
+   * - IR drop, worst rail
+     - 2.63%
+     - 2.63%
+
+The full route of the stage rerouted 44,850 nets, which the change order allows because nets are not frozen;
+the frozen clock tree, pins and upper metal compare equal with run r22.

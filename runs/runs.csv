@@ -25,4 +25,4 @@ r19,RTL 6133f0f flow d283f38 (repair stage with a full route; clock pin repairs)
 r20,eco1 on the r19 final database (flow d283f38; eco1.tcl 9770792),6_final of the eco1 revision; sign-off (setup and clocks open),-0.023,-0.069,0.002,0,0,,r20_eco1_routed.rst
 r21,RTL 6133f0f flow 5024297 (clock pin repair in the tree; first pass-through stage at the north edge),6_final; partial sign-off (setup and port skew open),-0.017,-0.109,0.003,0,0,,r21_full_run.rst
 r22,RTL 6133f0f flow b7a78d6 to 3999644 (repair stage of r21 with margins; Vt swaps),6_final; recorded sign-off (port skew open),0.006,0,0.011,0,0,23807,r21_full_run.rst
-r23,eco1 on the r22 final database (flow a3e2502),5_5 Vt swap (routed clean; final stage running when recorded; 132 cells changed by the stage),0.007,,0.012,0,0,,r23_eco1_on_r22.rst
+r23,eco1 on the r22 final database (flow a3e2502),6_final; recorded sign-off (port skew of the frozen tree open; 129 cells touched),0.007,0,0.012,0,0,23823,r23_eco1_on_r22.rst

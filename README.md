@@ -25,8 +25,10 @@ The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the st
 modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r20 applied eco1 to the
 final database of run r19 (149 touched cells) and missed setup on the change order's offset select, because the
 repair stage saw no wire on the new nets. The repair stage now estimates the wires of new and changed nets, and
-the eco1 script buffers any tap on a net of 12 or more loads. Neither revision has been applied to run r22's
-database with a recorded sign-off yet, so there is no signed-off ECO revision and no release.
+the eco1 script buffers any tap on a net of 12 or more loads. Run r23 applied eco1 to run r22's final database:
+129 cells touched, setup +6.7 ps and hold +11.8 ps, frozen, equiv and rtl pass, and its recorded sign-off is open
+only on the port skew that it takes from run r22's frozen clock tree. eco2 has not yet been applied to a routed
+eco1 database, so there is no signed-off ECO revision and no release.
 
 ## Targets and results
 
@@ -50,7 +52,8 @@ database with a recorded sign-off yet, so there is no signed-off ECO revision an
 | Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.63% (18.4 mV, a clock leaf buffer in the south channel) | r22 sign-off, 3999644 |
 | Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r22 sign-off, 3999644 |
 | Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r22 final database |
-| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r19's database (run r20): 149 cells touched; frozen, equiv and rtl pass; setup -22.8 ps at SS. Not yet applied to run r22 with a sign-off | r20 sign-off (eco1), d283f38 |
+| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r22's database (run r23): 129 cells touched (117 added, 12 resized); setup +6.7 ps at SS, hold +11.8 ps at FF; frozen, equiv, rtl, DRC, LVS pass; open on port skew (53.2 ps), the base's frozen tree | r23 sign-off (eco1), f717d58 |
+| eco2 revision | the same | not yet applied to a routed eco1 database | |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
