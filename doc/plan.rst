@@ -680,6 +680,13 @@ of the channel. Their clock came up to 55.4 ps after the mean register latency t
 of 45.5 ps. After global placement the flow therefore puts each first-stage register below its ``pt_in`` pin,
 within 8 um of the north edge, and detailed placement finds it a site.
 
+The second pass-through stage stands in the south channel, where the tree builder hung four leaves on level-4
+buffers 80 to 130 um away. In run r22 their 14 registers came 52.8 ps after the mean in sign-off. The last step
+of the tree script therefore drives a leaf from its driver's input net when its port registers come more than
+30 ps after the mean and its driver stands more than 75 um away. The 30 ps threshold sits below the limit because
+the script's placement estimate reads these leaves 10 to 20 ps earlier than the sign-off does, and nearer leaves
+keep their driver, because leaves with a short wire came later when driven from one level higher.
+
 Scan
 ----
 
