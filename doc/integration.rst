@@ -110,18 +110,18 @@ they are written into the constraints of each corner as ``set_clock_latency``.
      - TT
      - FF
    * - ``clk``
-     - 440.1 ps
-     - 333.1 ps
-     - 273.2 ps
+     - 425.1 ps
+     - 319.2 ps
+     - 259.9 ps
    * - ``pclk``
-     - 85.8 ps
-     - 61.0 ps
-     - 47.4 ps
+     - 85.6 ps
+     - 60.9 ps
+     - 47.3 ps
 
-The table gives the sign-off run of run r22, with the BUFx2 driver of the sign-off constraints on the pin, so
+The table gives the sign-off run of run r25, with the BUFx2 driver of the sign-off constraints on the pin, so
 the constraints that ``make views`` writes without that driver carry slightly smaller figures. The sign-off
-holds the port registers within 5% of the period (45.5 ps) of the mean. Run r22 has 14 second-stage
-pass-through registers up to 52.8 ps late, which is an open item of the block.
+holds the port registers within 5% of the period (45.5 ps) of the mean. In run r25 the latest port register of
+``clk`` is 43.6 ps after the mean at SS.
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0. In scan shift both are 1, both clocks run
 at 10 ns, and the block shifts 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``pclk``
@@ -272,10 +272,13 @@ and 1 mW for each 128x64 macro.
    * - 1.31% (9.2 mV) and 2.63% (18.4 mV)
      - M8 at 10.8 um, M9 at 21.6 um
      - Sign-off run of run r22
+   * - 1.31% (9.2 mV) and 2.66% (18.6 mV)
+     - M8 at 10.8 um, M9 at 21.6 um
+     - Sign-off run of run r25
 
-On the layout of run r22 the worst VDD point is the FIFO macro at the east edge (268.2, 116.6 um) and the worst
+On the layout of run r25 the worst VDD point is the FIFO macro at the east edge (268.2, 116.6 um) and the worst
 VSS point a clock leaf buffer of the second pass-through stage at the south edge (146.7, 5.4 um). On the bench
-workload the block draws 75.1 mW at TT, 53.0 mW of it in the macros (sign-off run of run r22), which is about
+workload the block draws 75.1 mW at TT, 53.0 mW of it in the macros (sign-off run of run r25), which is about
 107 mA a rail at 0.7 V.
 
 

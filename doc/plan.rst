@@ -657,9 +657,10 @@ registers are more than 20 ps early, in up to three rounds, and moves every leaf
 lie more than 20 um from it on average to their centre. The hold repair that follows pays for the
 delay on the paths into the delayed trees.
 
-In run r22 the tree holds 1,324 buffers, 36 of them delay buffers in front of gates and 12 of them copies for
-split leaves, and 58 clock gates. The mean register latency of ``clk`` is 440.1 ps at SS, the latencies of all
-registers spread over 87.5 ps, and no register clock pin sees more than 54.3 ps of slew at TT. The delay
+In run r25 the tree holds 1,324 buffers, 36 of them delay buffers in front of gates, and 58 clock gates. The
+mean register latency of ``clk`` is 425.1 ps at SS in sign-off, the latencies of all registers spread over
+86.7 ps, no register clock pin sees more than 53.4 ps of slew at TT, and the port registers lie within 43.6 ps
+of the mean. The delay
 buffers cost setup where a delayed tree launches into one that is not delayed. In run r22 the ``prep_comp``
 registers launched 68 ps after the ``prep_sum`` registers captured, and the repair after routing recovered
 the 62 ps that this cost.
@@ -672,7 +673,7 @@ of its sinks, with its dummy loads, when one sink is more than 25 um away or the
 average. When the sinks lie more than 25 um from that centre, the buffer keeps one group and a copy of it on the
 same input drives the other. A register more than 25 um from a buffer that also drives buffers moves to the
 nearest leaf of the same gate. All of this comes before the tree's hold repair, which pays for the changed
-arrivals. In run r21 the flow moved 41 buffers, split 12 and moved one register.
+arrivals. In run r25 the flow moved 41 buffers, split 13 and moved one register.
 
 The first pass-through stage stands at the north edge. Both nets of a first-stage register are two-pin nets on
 one line, so its position along the line costs no wire, and in run r18 placement put 31 of them at the south end
@@ -992,8 +993,8 @@ The pass-through bus crosses the cluster north to south on M5 and M7, which pass
 Signals route on M1 to M7. The power grid uses M1 and M2 rails and straps up to M9. The sign-off feeds
 each rail at the points where the chip grid will land, not along every strap.
 
-In run r22 the cells and macros fill 45.78% of the core at the start and 51.5% after routing, with 93,252
-placed cells and 670,676 um of signal wire, most of it on M3 (177,940 um) and M4 (153,960 um) and none on M1.
+In run r25 the cells and macros fill 45.8% of the core at the start and 51.6% after routing, with 93,619
+cells and 683,272 um of signal wire, most of it on M3 (179,343 um) and M4 (156,533 um) and none on M1.
 
 
 One flat level
@@ -1029,7 +1030,7 @@ wires destroyed, up to four times. No run has needed that yet, so the path is un
 A last stage swaps cells on the paths that still miss setup after the route to their SLVT flavour, with the
 repair stage's extraction. The R, L and SL flavours of an ASAP7 cell share one layout apart from the implant
 layers, so the swap needs no routing, and a round that costs hold is taken back. Registers and clock cells keep
-their flavour. In run r22 it swapped 56 cells and took setup in the flow's extraction from -6.7 ps to +4.8 ps.
+their flavour. In run r25 it swapped 50 cells and took setup in the flow's extraction from -25.2 ps to +8.1 ps.
 
 The stage writes its database before it extracts the repaired wires for its own report, because extraction
 rewrites the wires of every net and drops the detailed router's patch shapes. In run r12 the database was

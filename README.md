@@ -8,50 +8,43 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 
 ![Routed layout](doc/vdcm_enc_routed.png)
 
-The picture shows the final design of run r22 (SRAM row along the south edge, coefficient FIFO at the east
+The picture shows the final design of run r25 (SRAM row along the south edge, coefficient FIFO at the east
 edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from
 the DEF of that database.
 
-The design is routed and streamed to GDS, and it is not signed off. Run r22 (RTL 6133f0f, the stages to detailed
-routing of run r21 at flow commit 5024297, then the repair stage at b7a78d6 and the Vt swap stage at 3999644)
-has a recorded sign-off that ends in `SIGNOFF OPEN` with 27 checks passed, setup and hold met at every corner,
-and one item open. Port skew is 52.8 ps at SS against 45.5 ps on 14 second-stage pass-through registers, whose
-leaves in the south channel the tree builder hung on level-4 buffers 80 to 130 um away. The clock tree script
-now drives such leaves from one level higher, which has been tried on run r21's tree database but needs a new run
-from the tree stage. The item stands in `signoff/pending` with its figure and cause, and `runs/signoff.csv`
-holds the figures of run r22.
+The base revision is signed off. Run r25 built it from synthesis at commit cc26dd3, and its recorded sign-off
+at commit 91689e5 ends in `SIGNOFF PASS`, with `signoff/pending` empty. `runs/signoff.csv` holds its figures.
+The last item to close was port skew, which the clock tree script closed by driving the far leaves of the second
+pass-through stage from one level higher (43.6 ps at SS against 45.5 ps, 52.8 ps in run r22).
 
 The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag) are specified,
-modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r20 applied eco1 to the
-final database of run r19 (149 touched cells) and missed setup on the change order's offset select, because the
-repair stage saw no wire on the new nets. The repair stage now estimates the wires of new and changed nets, and
-the eco1 script buffers any tap on a net of 12 or more loads. Run r23 applied eco1 to run r22's final database:
-129 cells touched, setup +6.7 ps and hold +11.8 ps, frozen, equiv and rtl pass, and its recorded sign-off is open
-only on the port skew that it takes from run r22's frozen clock tree. eco2 has not yet been applied to a routed
-eco1 database, so there is no signed-off ECO revision and no release.
+modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r23 applied eco1 to the
+final database of run r22 (129 cells touched, setup +6.7 ps, hold +11.8 ps), and its sign-off failed only on the
+port skew of run r22's frozen clock tree. Run r26 applies eco1 to run r25's final database. eco2 has not yet
+been applied to a routed eco1 database, so the ECO revision is not signed off and there is no release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r22 sign-off, 3999644 (bench) |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | +6.0 ps; +139.8 ps at TT, +192.3 ps at FF | r22 sign-off, 3999644 |
-| Hold at SS, TT and FF | met | +11.4 ps at FF, +24.1 ps at SS, +19.4 ps at TT | r22 sign-off, 3999644 |
-| Clock tree | port skew within 5% of the period, clock slew at TT within 60 ps | port skew 52.8 ps at SS (limit 45.5) on 14 second-stage `u_pass_through` registers; clock slew 54.3 ps; insertion 440.1 ps at SS, 87.5 ps spread; 1,324 buffers, 58 gates | r22 sign-off, 3999644 |
-| Slew and capacitance | Liberty and SDC limits | none over (worst 0.295 ns against 0.32 ns) | r22 sign-off, 3999644 |
-| Logic cells | about 50,000; sign-off allows 150,000 | 74,587 synthesised (72,241 logic cells), 93,252 placed | r22 sign-off, 3999644 |
-| Macro area | 11,958 um2 | 11,958.1 um2 | r22 sign-off, 3999644 |
-| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), frozen at RTL freeze; 45.78% at the start, 51.5% after routing | r22 sign-off, 3999644, `check_floorplan.tcl` on r22 before its Vt swaps |
-| SLVT share | at most 25% of cells | 10.70% of the final cells (of 93,252) | `make check-vt` on the r22 final database |
-| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | r22 sign-off, 3999644 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30; 18 of 20 in control with the FIFO read check, 17 of 20 by the design's own bench alone | r22 sign-off, 3999644 |
-| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r22 sign-off, 3999644 |
-| Final netlist equal to the RTL | proved | proved; the next state of 10 of 11,186 registers rests on 64 random runs of 20,000 cycles | r22 sign-off, 3999644 |
-| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 | r22 sign-off, 3999644 |
-| Routing, DRC, LVS, antennas | clean | routing (0 markers), DRC (258 rules) and LVS pass; the kit has no antenna rules for the sign-off | r22 sign-off, 3999644 |
-| Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.63% (18.4 mV, a clock leaf buffer in the south channel) | r22 sign-off, 3999644 |
-| Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r22 sign-off, 3999644 |
-| Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r22 final database |
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r25 sign-off, 91689e5 (built at cc26dd3) (bench) |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | +8.1 ps; +141.9 ps at TT, +200.4 ps at FF | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Hold at SS, TT and FF | met | +12.6 ps at FF, +25.9 ps at SS, +18.6 ps at TT | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Clock tree | port skew within 5% of the period, clock slew at TT within 60 ps | port skew 43.6 ps at SS (limit 45.5), clock slew 53.4 ps; insertion 425.1 ps at SS, 86.7 ps spread; 1,324 buffers, 58 gates | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Slew and capacitance | Liberty and SDC limits | none over (worst 0.314 ns against 0.32 ns) | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Logic cells | about 50,000; sign-off allows 150,000 | 74,587 synthesised (72,241 logic cells), 93,619 placed | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Macro area | 11,958 um2 | 11,958.1 um2 | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), frozen at RTL freeze; 45.8% at the start, 51.6% after routing | r25 sign-off, 91689e5 (built at cc26dd3) |
+| SLVT share | at most 25% of cells | 10.65% of the final cells (of 93,619) | `make check-vt` on the r25 final database |
+| Coverage | 90% of lines and branches | 99.5% lines, 96.9% branches | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30; 18 of 20 in control with the FIFO read check, 17 of 20 by the design's own bench alone | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Final netlist equal to the RTL | proved | proved; the next state of 10 of 11,186 registers rests on 64 random runs of 20,000 cycles | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Routing, DRC, LVS, antennas | clean | routing (0 markers), DRC (258 rules) and LVS pass; the kit has no antenna rules for the sign-off | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.66% (18.6 mV, a clock leaf buffer in the south channel) | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r25 final database |
 | eco1 revision | signed off at the base targets, at most 200 cells touched | on run r22's database (run r23): 129 cells touched (117 added, 12 resized); setup +6.7 ps at SS, hold +11.8 ps at FF; frozen, equiv, rtl, DRC, LVS pass; open on port skew (53.2 ps), the base's frozen tree | r23 sign-off (eco1), f717d58 |
 | eco2 revision | the same | not yet applied to a routed eco1 database | |
 
@@ -123,6 +116,10 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   M1 spacing markers through two passes (runs r18 and r19a), for a cause that was not found. The new route moves
   repaired paths by up to 22 ps of setup and 10 ps of hold (run r21), so the base is repaired to 25 ps and 15 ps,
   while a change order keeps 5 ps so that its repair touches few cells.
+- The clock tree script's latency estimate reads the south-channel leaves of the second pass-through stage 30 to
+  43 ps after the mean, while a separate openroad session on the same tree database, with the same placement
+  estimate, reads them 48 to 67 ps after it. The cause was not found, so the script's threshold for driving a leaf
+  from one level higher (30 ps) was set from the sign-off's reading of run r21, not from a measured offset.
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
