@@ -873,7 +873,9 @@ feed points:
 M8 at 10.8 um is the grid, because it brings both rails within the limit with a quarter of it to spare
 and M8 carries no signals. Halving the M9 pitch as well gains only 0.6 mV. On the routed layout of run r18,
 built with this grid, the drop is 1.31% (9.2 mV) on VDD at the FIFO macro (268.2, 116.6 um) and 2.53% (17.7
-mV) on VSS at the pass-through output buffers at the south edge (147.0, 2.7 um).
+mV) on VSS at the pass-through output buffers at the south edge (147.0, 2.7 um). The sign-off of run r25
+reads 1.31% (9.2 mV) on VDD at the same macro and 2.66% (18.6 mV) on VSS at a clock leaf buffer of the second
+pass-through stage (146.7, 5.4 um).
 
 Cell count
 ----------
@@ -1015,7 +1017,11 @@ analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs setup and
 legalises with every unchanged cell locked and the placement stage's free site beside each cell. The base is
 repaired to 25 ps of setup and 15 ps of hold, because in run r21 the new route after a repair to 5 ps moved the
 repaired paths by 22 ps of setup and 10 ps of hold. A change order repairs to 5 ps, since every cell that it
-touches counts against its limit.
+touches counts against its limit. In run r25 the stage read -76.7 ps of setup and -9.3 ps of hold in the
+sign-off's extraction, and resized 134 cells and added 9 buffers and 1,719 hold buffers (2,034 cells new, moved
+or resized) to reach +25.2 ps and +15.0 ps. After the full route the flow's extraction read -25.2 ps and
++12.5 ps.
+
 It then updates the global route of the nets on new, moved or resized cells, destroys every signal wire and
 routes the whole design again from the kept guides. The final stage reads its result. The same stage applies a
 change order when ``ECO_SCRIPT`` names its netlist script.
