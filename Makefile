@@ -150,7 +150,7 @@ eco: $(STAMPS)/eco.done
 # Faster Vt on the failing paths of the routed database, which needs no new route
 # The stage reads the repair stage's database and extraction and writes the 5_route.odb that the final stage reads.
 eco_vt_swap_run = rm -f $(LOGS)/5_5_vt_swap.log; \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap > /dev/null; \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_swap.tcl RUN_LOG_NAME_STEM=5_5_vt_swap $(VT_SWAP_ARGS) > /dev/null; \
   grep '^eco_vt_swap:' $(LOGS)/5_5_vt_swap.log; \
   grep -q '^eco_vt_swap: written' $(LOGS)/5_5_vt_swap.log || { echo "vt swap: stage did not finish"; exit 1; }
 $(STAMPS)/swap.done: $(STAMPS)/swap.hash

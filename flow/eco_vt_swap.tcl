@@ -68,6 +68,48 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# Swap the drivers of pins near the slew limit to SLVT, in change orders only
+# A change order's full route lengthens some wires after its repair, and in run r26 two pins came 2 ps over the
+# 320 ps limit in sign-off. The faster flavour drives the same wire with a sharper edge and needs no new route.
+# The base keeps its signed-off database, so it skips this step.
+if {[info exists ::env(SWAP_SLEW_LIMIT_PS)]} {
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_max_transition $::env(SWAP_SLEW_LIMIT_PS) [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set batch {}
+  foreach line [split $slew_report "\n"] {
+    if {![string match {*VIOLATED*} $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {$inst eq "NULL" || [dict exists $batch [$inst getName]] || [$inst findITerm CLK] ne "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $master - stem]} continue
+      set faster [$db findMaster ${stem}_SL]
+      if {$faster eq "NULL"} continue
+      dict set batch [$inst getName] [list $inst $master]
+      $inst swapMaster $faster
+    }
+  }
+  puts "eco_vt_swap: [dict size $batch] drivers of pins over $::env(SWAP_SLEW_LIMIT_PS) ps of slew swapped to SLVT"
+  if {[dict size $batch] && [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold, 0)} {
+    dict for {name entry} $batch {
+      lassign $entry inst master
+      $inst swapMaster [$db findMaster $master]
+    }
+    puts "eco_vt_swap: the slew swaps took hold below [format %.1f [expr {min($hold, 0)}]] ps, taken back"
+  } else {
+    dict for {name entry} $batch {
+      lappend swapped $name
+    }
+  }
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco_vt_swap: [llength $swapped] cells swapped, worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"

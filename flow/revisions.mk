@@ -78,6 +78,9 @@ revision-start: $(STAMPS)/eco_start.done
 # ECO stage
 # The repair stage applies the change order on the start database with its sign-off parasitics.
 ECO_STAGE = $(call eco_route_run,ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl)
+
+# Swap the drivers of pins within 20 ps of the 320 ps slew limit after the change order's route
+VT_SWAP_ARGS := SWAP_SLEW_LIMIT_PS=300
 $(STAMPS)/eco_stage.hash: $(STAMPS)/eco_start.done FORCE
 	$(call update_hash,$(STAMPS)/eco_start.hash eco/$(REVISION).tcl eco/eco_common.tcl $(ECO_INPUTS) $(SWAP_INPUTS))
 
