@@ -28,3 +28,5 @@ r22,RTL 6133f0f flow b7a78d6 to 3999644 (repair stage of r21 with margins; Vt sw
 r23,eco1 on the r22 final database (flow a3e2502),6_final; recorded sign-off (port skew of the frozen tree open; 129 cells touched),0.007,0,0.012,0,0,23823,r23_eco1_on_r22.rst
 r24,RTL 6133f0f flow 1d6b045 (late port-register leaves driven from one level higher; from the clock tree stage),5_route after the Vt swap stage; no sign-off (machine replaced in the final stage),0.0081,0,0.0125,0,0,,r24_late_leaves.rst
 r25,RTL 6133f0f flow cc26dd3 (r24 flow from synthesis),6_final; recorded sign-off PASS at 91689e5,0.008094,0,0.01255,0,0,24039,r24_late_leaves.rst
+r26,eco1 on the r25 final database (flow cc26dd3; slew step d1725d4),6_final; recorded sign-off OPEN (slew on 2 pins; 165 cells touched),0.008972,0,0.011345,0,0,,r26_eco1_on_r25.rst
+r27,eco2 on the r26 final database (flow cc26dd3),5_4 repair done; stopped at the start of the full route,,,,,,,r26_eco1_on_r25.rst

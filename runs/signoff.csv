@@ -15,16 +15,16 @@ vdcm_enc,synth_cells,74587
 vdcm_enc,timed_endpoints,46160
 vdcm_enc,wire_length_um,683272
 vdcm_enc-eco1,bench_cycles_per_block,16
-vdcm_enc-eco1,cell_area_um2,11865.2
+vdcm_enc-eco1,cell_area_um2,11894.2
 vdcm_enc-eco1,core_area_um2,46606.1
 vdcm_enc-eco1,die_area_um2,48544
 vdcm_enc-eco1,excepted_endpoints,128
 vdcm_enc-eco1,exceptions,16
-vdcm_enc-eco1,hold_slack_ns,0.011799
+vdcm_enc-eco1,hold_slack_ns,0.011345
 vdcm_enc-eco1,max_delays_ns,10.909
 vdcm_enc-eco1,period_ns,0.909
-vdcm_enc-eco1,power_mw,75.1425
-vdcm_enc-eco1,setup_slack_ns,0.006665
+vdcm_enc-eco1,power_mw,75.0942
+vdcm_enc-eco1,setup_slack_ns,0.008972
 vdcm_enc-eco1,synth_cells,74847
 vdcm_enc-eco1,timed_endpoints,46160
-vdcm_enc-eco1,wire_length_um,673356
+vdcm_enc-eco1,wire_length_um,685922

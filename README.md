@@ -18,10 +18,13 @@ The last item to close was port skew, which the clock tree script closed by driv
 pass-through stage from one level higher (43.6 ps at SS against 45.5 ps, 52.8 ps in run r22).
 
 The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag) are specified,
-modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r23 applied eco1 to the
-final database of run r22 (129 cells touched, setup +6.7 ps, hold +11.8 ps), and its sign-off failed only on the
-port skew of run r22's frozen clock tree. Run r26 applies eco1 to run r25's final database. eco2 has not yet
-been applied to a routed eco1 database, so the ECO revision is not signed off and there is no release.
+modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r26 applied eco1 to run
+r25's final database: 165 cells touched, setup +9.0 ps at SS, hold +11.3 ps at FF and port skew 44.9 ps, with
+frozen, equiv and rtl passing. Its recorded sign-off ends in `SIGNOFF OPEN` on the slew limit at SS alone, where
+two loads of one scan flop read 322.2 ps against 320 ps after the change order's full route. The Vt swap stage's
+slew step skips registers and left that net as it was, and the miss stands in `signoff/pending`. Run r27 applied eco2's netlist change to run r26's database (34 cells added)
+and was stopped at the start of its route. The ECO revision is therefore not signed off, and there is no
+release.
 
 ## Targets and results
 
@@ -45,8 +48,8 @@ been applied to a routed eco1 database, so the ECO revision is not signed off an
 | Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.66% (18.6 mV, a clock leaf buffer in the south channel) | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r25 final database |
-| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r22's database (run r23): 129 cells touched (117 added, 12 resized); setup +6.7 ps at SS, hold +11.8 ps at FF; frozen, equiv, rtl, DRC, LVS pass; open on port skew (53.2 ps), the base's frozen tree | r23 sign-off (eco1), f717d58 |
-| eco2 revision | the same | not yet applied to a routed eco1 database | |
+| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r25's database (run r26): 165 cells touched (117 added, 48 resized); setup +9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps; frozen, equiv, rtl, DRC, LVS pass; open on slew at SS (322.2 ps against 320 ps on 2 pins) | r26 sign-off (eco1), d1725d4 |
+| eco2 revision | the same | netlist change on run r26's database: 34 cells added, 39 changed by the repair stage; not routed (run r27) | r27, b934820 |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
@@ -120,6 +123,9 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   43 ps after the mean, while a separate openroad session on the same tree database, with the same placement
   estimate, reads them 48 to 67 ps after it. The cause was not found, so the script's threshold for driving a leaf
   from one level higher (30 ps) was set from the sign-off's reading of run r21, not from a measured offset.
+- Each full route takes about 36 GB at eight threads, so a route and a sign-off run (about 10 GB) cannot share a
+  48 GB machine. In run r26 the kernel stopped the route. `make signoff` runs them one after the other, which
+  takes about six hours from a clean checkout to the sign-off of eco2.
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
