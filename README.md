@@ -13,7 +13,7 @@ edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/
 the DEF of that database.
 
 The base revision is signed off. Run r25 built it from synthesis at commit cc26dd3, and its recorded sign-off
-at commit 91689e5 ends in `SIGNOFF PASS`, with `signoff/pending` empty. `runs/signoff.csv` holds its figures.
+at commit 91689e5 ends in `SIGNOFF PASS`, with no pending row of the base. `runs/signoff.csv` holds its figures.
 The last item to close was port skew, which the clock tree script closed by driving the far leaves of the second
 pass-through stage from one level higher (43.6 ps at SS against 45.5 ps, 52.8 ps in run r22).
 
