@@ -71,6 +71,9 @@ for {set round 1} {$round <= 8} {incr round} {
 # Swap the drivers of pins near the slew limit to SLVT, in change orders only
 # A change order's full route lengthens some wires after its repair, and in run r26 two pins came 2 ps over the
 # 320 ps limit in sign-off. The faster flavour drives the same wire with a sharper edge and needs no new route.
+# Registers count as drivers too: the two pins of run r26 are loads of the scan flop u_pix_in.part2[4], whose QN read
+# 322.2 ps at SS with its LVT master and 281.7 ps with the SLVT one (same sign-off parasitics, read in OpenSTA).
+# The hold check below takes the whole batch back if a faster clock-to-output breaks hold.
 # The base keeps its signed-off database, so it skips this step.
 if {[info exists ::env(SWAP_SLEW_LIMIT_PS)]} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -87,8 +90,10 @@ if {[info exists ::env(SWAP_SLEW_LIMIT_PS)]} {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
-      if {$inst eq "NULL" || [dict exists $batch [$inst getName]] || [$inst findITerm CLK] ne "NULL"} continue
+      if {$inst eq "NULL" || [dict exists $batch [$inst getName]]} continue
       set master [[$inst getMaster] getName]
+      # Clock gates belong to the frozen clock tree, and the pass-through flops are frozen by the change orders.
+      if {[string match ICG* $master] || [string match u_pass_through.* [$inst getName]]} continue
       if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $master - stem]} continue
       set faster [$db findMaster ${stem}_SL]
       if {$faster eq "NULL"} continue
