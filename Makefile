@@ -34,7 +34,7 @@ ECO_INPUTS := flow/eco_route.tcl flow/layer_rc.tcl
 SWAP_INPUTS := flow/eco_vt_swap.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
-.PHONY: help synth floorplan place cts grt route eco final views signoff signoff-base early check-floorplan check-floorplan-fault ci \
+.PHONY: help synth floorplan place cts grt route eco final views view-files signoff signoff-base early check-floorplan check-floorplan-fault ci \
   clean-flow FORCE
 help:
 	@echo "targets: model bench synth floorplan place cts grt route eco final views signoff early check-floorplan"
@@ -166,8 +166,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 final: $(STAMPS)/final.done
 
 # Hand-off views
-# The rule reads the final database, netlist and GDS of BUILD and runs no flow stage, so that it serves the ECO
-# revisions too. For a revision, pass its sign-off variant (SIGNOFF_VARS="-D revision=eco1"), because the
+# The files rule reads the final database, netlist and GDS of BUILD and runs no flow stage, so that it serves the
+# ECO revisions too. For a revision, pass its sign-off variant (SIGNOFF_VARS="-D revision=eco2"), because the
 # parasitics come from the sign-off extraction of that variant's database.
 VIEWS := $(WORK)/views
 VIEWS_CHECK := $(WORK)/views_check
@@ -208,7 +208,17 @@ $(STAMPS)/views.done: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6
 	@grep -q '^check_views: timing models pass' $(VIEWS_CHECK)/models.log
 	cd $(VIEWS) && sha256sum * > SHA256SUMS
 	@touch $@
-views: $(STAMPS)/views.done
+view-files: $(STAMPS)/views.done
+
+# Build the base's views after its final stage, then the ECO revision's after its own
+# With another BUILD, views reads that folder's final database only.
+ifeq ($(WORK),$(abspath build/vdcm_enc))
+views: final
+	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory eco2-views
+else
+views: view-files
+endif
 
 # Full sign-off of every revision
 # Run the project's own checks on the base's final database first, then the sign-off command, then both ECO

@@ -8,7 +8,7 @@ revision_build = build/vdcm_enc$(if $(filter-out base,$(1)),_$(1))
 revision_args = REVISION=$(1) BUILD=$(call revision_build,$(1)) RTL_FILES="$$(echo $(call revision_build,$(1))/rtl/*.sv)"
 REVISION_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: $(REVISIONS) $(foreach step,rtl synth start eco final signoff,$(REVISIONS:%=%-$(step)))
+.PHONY: $(REVISIONS) $(foreach step,rtl synth start eco final signoff views,$(REVISIONS:%=%-$(step)))
 
 # RTL and bench copy
 # Hash the base RTL, bench and every patch, so that a new patch or edit copies again and a new date does not.
@@ -43,6 +43,10 @@ $(REVISIONS:%=%-final): %-final: %-eco
 	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) revision-final $(call revision_args,$*)
 
 $(REVISIONS): %: %-synth %-final
+
+# Hand-off views of a revision
+$(REVISIONS:%=%-views): %-views: %-final
+	$(MAKE) --no-print-directory -f $(REVISION_MAKEFILE) view-files BUILD=$(call revision_build,$*) SIGNOFF_VARS="-D revision=$*"
 
 # Sign-off of a revision
 $(REVISIONS:%=%-signoff): %-signoff: %-synth %-final

@@ -76,7 +76,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | `make eco1-signoff`, `make eco2-signoff` | The project's checks and the sign-off run of a revision (`-D revision=eco1`), then the touched-cell count (`eco/touched_cells.py`, at most 200) |
 | `make check-touched-fault` | Shows the touched-cell count failing on reports over the limit or without a figure |
 | `make ci` | The test command: model checks, the sign-off checks lock, design, bench, coverage and mutants, the flow to placement, the equivalence of the placed netlist with the synthesised one, the early sign-off and every project check above with its fault target |
-| `make views` | The hand-off views of a revision's final database (`BUILD=`, `SIGNOFF_VARS=` for an ECO revision): GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist, and stand-alone SDC for each mode and corner |
+| `make views` | The hand-off views of the base and of the ECO revision (eco2), each after its final stage: GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist, and stand-alone SDC for each mode and corner, in `build/vdcm_enc/views` and `build/vdcm_enc_eco2/views`. `make eco1-views` builds eco1's |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
 
