@@ -285,9 +285,11 @@ workload the block draws 75.1 mW at TT, 53.0 mW of it in the macros (sign-off ru
 Views
 =====
 
-``make views`` writes the hand-off views of the final database of a revision into ``BUILD/views`` and checks
-them. For the base revision you run it after ``make final``. For an ECO revision you pass its build folder and
-its sign-off variant, because the parasitics come from the sign-off extraction of that layout::
+``make views`` writes the hand-off views of both delivered revisions and checks them. It runs the base's
+flow to its final database first and writes ``build/vdcm_enc/views``, then builds the ECO revision (eco1 on
+the base's final database, eco2 on eco1's) and writes ``build/vdcm_enc_eco2/views``. The parasitics of each
+come from the sign-off extraction of that revision's layout. To rewrite the views of one revision from a final
+database that is already built, you pass its build folder and its sign-off variant::
 
     make views
     make views BUILD=build/vdcm_enc_eco2 SIGNOFF_VARS="-D revision=eco2"
