@@ -30,3 +30,4 @@ r24,RTL 6133f0f flow 1d6b045 (late port-register leaves driven from one level hi
 r25,RTL 6133f0f flow cc26dd3 (r24 flow from synthesis),6_final; recorded sign-off PASS at 91689e5,0.008094,0,0.01255,0,0,24039,r24_late_leaves.rst
 r26,eco1 on the r25 final database (flow cc26dd3; slew step d1725d4),6_final; recorded sign-off OPEN (slew on 2 pins; 165 cells touched),0.008972,0,0.011345,0,0,,r26_eco1_on_r25.rst
 r27,eco2 on the r26 final database (flow cc26dd3),5_4 repair done; stopped at the start of the full route,,,,,,,r26_eco1_on_r25.rst
+r28,eco1 on the r25 final database (flow cc26dd3; register slew swap 9ed92ed),6_final; recorded sign-off PASS at a833a1e (166 cells touched),0.008972,0,0.011345,0,0,,r28_release.rst

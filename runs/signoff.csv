@@ -23,7 +23,7 @@ vdcm_enc-eco1,exceptions,16
 vdcm_enc-eco1,hold_slack_ns,0.011345
 vdcm_enc-eco1,max_delays_ns,10.909
 vdcm_enc-eco1,period_ns,0.909
-vdcm_enc-eco1,power_mw,75.0942
+vdcm_enc-eco1,power_mw,75.0943
 vdcm_enc-eco1,setup_slack_ns,0.008972
 vdcm_enc-eco1,synth_cells,74847
 vdcm_enc-eco1,timed_endpoints,46160

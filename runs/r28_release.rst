@@ -1,0 +1,81 @@
+Release runs
+============
+
+Run r28 is eco1 on the final database of run r25 with the register slew swap of commit 9ed92ed, and run r29 is
+eco2 on the final database of run r28. With the base of run r25 they make release 1.0.
+
+Base release sign-off
+---------------------
+
+``make final`` at commit 9ed92ed reran only the Vt swap and final stages of run r25, because the swap script had
+changed, and wrote a final database equal byte for byte to that of run r25 (the base skips the slew step). The
+release run ``signoff run signoff/vdcm_enc.toml --out build/signoff/vdcm_enc -j 7 --release`` at commit a833a1e
+read that database:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1280 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdcm_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those recorded for run r25. ``make check-scan check-vt`` passed on the same database (16
+chains, 10,701 flops, 10.65% SLVT of 93,619 cells).
+
+Run r28, eco1
+-------------
+
+Run r26 signed off open on slew at SS, 322.2 ps against 320 ps at two loads of the scan flop
+``u_pix_in.part2[4]``, because the swap stage's slew step left registers out. The flop's LVT master drives
+its QN net with 322.2 ps, and the SLVT one with 281.7 ps, in OpenSTA on run r26's sign-off parasitics. The step
+now swaps register drivers too, except clock gates and pass-through flops, and takes the whole batch back if hold
+gets worse.
+
+The change order, its repair and its full route repeated run r26 exactly (-24.8 ps of setup and +11.3 ps of
+hold after the route, in the flow's extraction). The swap stage then read:
+
+.. code-block:: text
+
+   eco_vt_swap: round 1, 44 cells swapped to SLVT
+   eco_vt_swap: round 2, worst setup 9.0 ps, worst hold 11.3 ps
+   eco_vt_swap: 3 drivers of pins over 300 ps of slew swapped to SLVT
+   eco_vt_swap: 47 cells swapped, worst setup 9.0 ps, worst hold 11.3 ps
+
+The three drivers are ``u_pix_in.part2[4]``, ``_096736_`` and ``place9699``. ``make eco1-final`` took 68
+minutes, 53 of them in the full route. The recorded sign-off (``signoff run signoff/vdcm_enc.toml -D
+revision=eco1 -j 8 --record`` at commit a833a1e) passed, with the worst slew at SS 297.1 ps (``_113694_/A``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 250 s
+   PASS  frozen       9 of 9 items passed, 274 s
+   SIGNOFF PASS vdcm_enc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   touched_cells: PASS 166 cells touched
+
+.. list-table:: eco1 sign-off, run r26 against run r28
+   :header-rows: 1
+
+   * - Figure
+     - Run r26
+     - Run r28
+   * - Verdict
+     - ``SIGNOFF OPEN`` (slew)
+     - ``SIGNOFF PASS``
+   * - Touched cells (added, resized)
+     - 165 (117, 48)
+     - 166 (117, 49)
+   * - Worst slew at SS (limit 320 ps)
+     - 322.2 ps, 2 pins over
+     - 297.1 ps
+   * - Setup at SS, hold at FF
+     - +9.0 ps, +11.3 ps
+     - +9.0 ps, +11.3 ps
+   * - Port skew at SS (limit 45.5 ps), clock slew
+     - 44.9 ps, 53.4 ps
+     - 44.9 ps, 53.4 ps
+   * - Static IR drop (VSS), power at TT
+     - 2.66%, 75.1 mW
+     - 2.66%, 75.1 mW
+
+``make check-scan check-vt`` passed on the eco1 database (16 chains, 10.69% SLVT of 93,736 cells). The record
+and the release bars cannot be applied in one run (the command stops with ``SIGNOFF ERROR: CI and releases
+compare figures with the record``), so the release run of eco1 follows the recorded one.
