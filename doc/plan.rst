@@ -1036,10 +1036,13 @@ wires destroyed, up to four times. No run has needed that yet, so the path is un
 A last stage swaps cells on the paths that still miss setup after the route to their SLVT flavour, with the
 repair stage's extraction. The R, L and SL flavours of an ASAP7 cell share one layout apart from the implant
 layers, so the swap needs no routing, and a round that costs hold is taken back. Registers and clock cells keep
-their flavour. In run r25 it swapped 50 cells and took setup in the flow's extraction from -25.2 ps to +8.1 ps. In a
-change order the stage also swaps the driver of every pin within 20 ps of the 320 ps slew limit, because the
-change order's full route lengthens wires after its repair. The base skips this step, so that its signed-off
-database is rebuilt unchanged.
+their flavour in the setup rounds. In run r25 it swapped 50 cells and took setup in the flow's extraction from
+-25.2 ps to +8.1 ps. In a change order the stage also swaps the driver of every pin within 20 ps of the 320 ps
+slew limit to SLVT, registers included, because the change order's full route lengthens wires after its repair.
+Clock gates and pass-through flops keep their flavour, and the batch is taken back if it costs hold. In run r26
+the step left registers out, and a scan flop's QN net read 322.2 ps at SS. With the register swap the same
+net read 281.7 ps, and run r28 signed off with 297.1 ps at worst. The base skips this step, so that its
+signed-off database is rebuilt unchanged.
 
 The stage writes its database before it extracts the repaired wires for its own report, because extraction
 rewrites the wires of every net and drops the detailed router's patch shapes. In run r12 the database was
