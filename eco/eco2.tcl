@@ -61,13 +61,17 @@ proc follow {root polarity} {
 
 # Find a value in the wanted polarity, nearest to a point
 # The source is a register or a port. A polarity that no existing net carries gets an inverter on the root, shared
-# by later calls.
+# by later calls. A port's own net is never tapped, because every input port drives one buffer and no logic.
 set taps [dict create]
 proc tap {source polarity location} {
   global taps
   if {![dict exists $taps $source]} {
     if {[string match port:* $source]} {
-      dict set taps $source [follow [port_net [string range $source 5 end]] 0]
+      set buffered [lrange [follow [port_net [string range $source 5 end]] 0] 1 end]
+      if {![llength $buffered]} {
+        eco_fail "port [string range $source 5 end] has no input buffer"
+      }
+      dict set taps $source $buffered
     } else {
       dict set taps $source [follow [pin_net [register $source] QN] 1]
     }
@@ -95,7 +99,7 @@ proc tap {source polarity location} {
   set root [lindex [dict get $taps $source] 0 0]
   set name "eco2_tap_[string trim [regsub -all {[^A-Za-z0-9]+} [lindex [split $source .:] end] _] _]"
   set net [add_cell INVx1 $name [dict create A $root] $location]
-  dict lappend taps $source [list $net [expr {!$polarity}]]
+  dict lappend taps $source [list $net $polarity]
   return $net
 }
 
