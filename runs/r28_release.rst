@@ -79,3 +79,26 @@ revision=eco1 -j 8 --record`` at commit a833a1e) passed, with the worst slew at 
 ``make check-scan check-vt`` passed on the eco1 database (16 chains, 10.69% SLVT of 93,736 cells). The record
 and the release bars cannot be applied in one run (the command stops with ``SIGNOFF ERROR: CI and releases
 compare figures with the record``), so the release run of eco1 follows the recorded one.
+
+Run r29, eco2
+-------------
+
+Run r29 is ``make eco2-final`` on the final database of run r28, at commit a833a1e. The change order added 34
+cells (7 flops joined to existing leaves and chains), the repair stage 5 buffers on one net, and the swap stage
+17 setup swaps and one slew swap. The recorded sign-off (``signoff run signoff/vdcm_enc.toml -D revision=eco2
+-j 6 --record`` at commit be8d47a) failed on one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 311 s
+         fail port_buffers: 16 ports meet logic with no buffer or pad between: apb_paddr[0], apb_paddr[10],
+         apb_paddr[11], apb_paddr[1], apb_paddr[2] and 11 more
+   SIGNOFF FAIL vdcm_enc-eco2 (not signed off): 28 passed; failed: electrical
+   touched_cells: PASS 57 cells touched
+
+Every other check passed, frozen, equiv and rtl among them, with setup +5.7 ps at SS, hold +1.7 ps at FF, port
+skew 43.1 ps, worst slew 301.3 ps at SS and IR drop 2.66%. The netlist script looked for the APB inputs along
+each port's buffer tree, but it counted the port's own net, which has no driving cell, at a distance of zero, so
+every address and control gate was tapped straight on the port. The script now starts the search behind the
+input buffer, and fails if a port has none. The sign-off's eco2 rows in ``runs/signoff.csv`` come from this run
+until the next one is recorded.

@@ -31,3 +31,4 @@ r25,RTL 6133f0f flow cc26dd3 (r24 flow from synthesis),6_final; recorded sign-of
 r26,eco1 on the r25 final database (flow cc26dd3; slew step d1725d4),6_final; recorded sign-off OPEN (slew on 2 pins; 165 cells touched),0.008972,0,0.011345,0,0,,r26_eco1_on_r25.rst
 r27,eco2 on the r26 final database (flow cc26dd3),5_4 repair done; stopped at the start of the full route,,,,,,,r26_eco1_on_r25.rst
 r28,eco1 on the r25 final database (flow cc26dd3; register slew swap 9ed92ed),6_final; recorded sign-off PASS at a833a1e (166 cells touched),0.008972,0,0.011345,0,0,,r28_release.rst
+r29,eco2 on the r28 final database (flow cc26dd3),6_final; recorded sign-off FAIL at be8d47a (port buffers on 16 APB inputs; 57 cells touched),0.005726,0,0.001681,0,0,,r28_release.rst

@@ -28,3 +28,17 @@ vdcm_enc-eco1,setup_slack_ns,0.008972
 vdcm_enc-eco1,synth_cells,74847
 vdcm_enc-eco1,timed_endpoints,46160
 vdcm_enc-eco1,wire_length_um,685922
+vdcm_enc-eco2,bench_cycles_per_block,16
+vdcm_enc-eco2,cell_area_um2,11900.4
+vdcm_enc-eco2,core_area_um2,46606.1
+vdcm_enc-eco2,die_area_um2,48544
+vdcm_enc-eco2,excepted_endpoints,136
+vdcm_enc-eco2,exceptions,16
+vdcm_enc-eco2,hold_slack_ns,0.001681
+vdcm_enc-eco2,max_delays_ns,10.909
+vdcm_enc-eco2,period_ns,0.909
+vdcm_enc-eco2,power_mw,75.1149
+vdcm_enc-eco2,setup_slack_ns,0.005726
+vdcm_enc-eco2,synth_cells,74872
+vdcm_enc-eco2,timed_endpoints,46188
+vdcm_enc-eco2,wire_length_um,686917
