@@ -1193,9 +1193,10 @@ counted against ``eco1``.
 Both stay within the 200 cells of an ECO. The netlist scripts ``eco/eco1.tcl`` and ``eco/eco2.tcl`` add 106
 and 34 cells to the placed base of run r18, before legalisation and timing repair. ``eco1`` needs 16 more than
 the estimate, because synthesis merged the low positive offset bits into bits 13 and 14, so that one gate in
-each lane serves several bits and is copied (8 cells), and the select nets need tap buffers. In run r20, on run r19's
-final database, ``eco1`` added 105 cells and the repair stage 44 hold buffers on 32 endpoints with its 5 ps margin,
-149 touched cells in the stage's count, and 149 by ``eco/touched_cells.py`` from the sign-off's frozen figures.
+each lane serves several bits and is copied (8 cells), and the select nets need tap buffers. In run r28, on the
+signed-off base of run r25, ``eco1`` touched 166 cells by ``eco/touched_cells.py`` from the sign-off's frozen
+figures (116 added by the script, one repair buffer, 49 cells swapped to SLVT by the repair and swap stages). In
+run r29 ``eco2`` touched 57 cells against ``eco1`` (34 added by the script, 5 repair buffers, 18 swaps).
 
 On a routed database the scan path from a flop to the next one in its chain runs through hold buffers, so
 ``eco2`` follows the chain through buffers to the next scan input before it inserts its flops.

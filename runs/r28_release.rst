@@ -78,12 +78,17 @@ revision=eco1 -j 8 --record`` at commit a833a1e) passed, with the worst slew at 
 
 ``make check-scan check-vt`` passed on the eco1 database (16 chains, 10.69% SLVT of 93,736 cells). The record
 and the release bars cannot be applied in one run (the command stops with ``SIGNOFF ERROR: CI and releases
-compare figures with the record``), so the release run of eco1 follows the recorded one.
+compare figures with the record``), so the release run of eco1 followed the recorded one, with ``--out
+build/signoff/vdcm_enc-eco1-release -j 4 --release`` at commit 969e84e:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdcm_enc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Run r29, eco2
 -------------
 
-Run r29 is ``make eco2-final`` on the final database of run r28, at commit a833a1e. The change order added 34
+Run r29 is ``make eco2-final`` on the final database of run r28, at commit a5b79a8. The change order added 34
 cells (7 flops joined to existing leaves and chains), the repair stage 5 buffers on one net, and the swap stage
 17 setup swaps and one slew swap. The recorded sign-off (``signoff run signoff/vdcm_enc.toml -D revision=eco2
 -j 6 --record`` at commit be8d47a) failed on one item:

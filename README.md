@@ -12,19 +12,19 @@ The picture shows the final design of run r25 (SRAM row along the south edge, co
 edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from
 the DEF of that database.
 
-The base revision is signed off. Run r25 built it from synthesis at commit cc26dd3, and its recorded sign-off
-at commit 91689e5 ends in `SIGNOFF PASS`, with no pending row of the base. `runs/signoff.csv` holds its figures.
-The last item to close was port skew, which the clock tree script closed by driving the far leaves of the second
-pass-through stage from one level higher (43.6 ps at SS against 45.5 ps, 52.8 ps in run r22).
+The base revision is signed off. Run r25 built it from synthesis at commit cc26dd3. Its recorded sign-off at
+commit 91689e5 and its release run (`--release`) at commit a833a1e, on the same database, end in
+`SIGNOFF PASS`. `runs/signoff.csv` holds its figures.
 
 The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag) are specified,
-modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r26 applied eco1 to run
-r25's final database: 165 cells touched, setup +9.0 ps at SS, hold +11.3 ps at FF and port skew 44.9 ps, with
-frozen, equiv and rtl passing. Its recorded sign-off ends in `SIGNOFF OPEN` on the slew limit at SS alone, where
-two loads of one scan flop read 322.2 ps against 320 ps after the change order's full route. The Vt swap stage's
-slew step skips registers and left that net as it was, and the miss stands in `signoff/pending`. Run r27 applied eco2's netlist change to run r26's database (34 cells added)
-and was stopped at the start of its route. The ECO revision is therefore not signed off, and there is no
-release.
+modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r28 applied eco1 to run
+r25's final database and signs off with `SIGNOFF PASS`, recorded at commit a833a1e and in a release run at
+969e84e: 166 cells touched, setup
++9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps and worst slew 297.1 ps. Run r29 applied eco2 to run r28's
+database (57 cells touched, setup +5.7 ps, hold +1.7 ps) and failed one sign-off item, because the netlist
+change tapped 16 APB inputs on their port nets ahead of the input buffers. The script was corrected at commit
+7096f86 and eco2 is being rebuilt with it (run r30). Until that run signs off, the ECO revision is not signed
+off and there is no release.
 
 ## Targets and results
 
@@ -48,8 +48,8 @@ release.
 | Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.66% (18.6 mV, a clock leaf buffer in the south channel) | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r25 final database |
-| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r25's database (run r26): 165 cells touched (117 added, 48 resized); setup +9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps; frozen, equiv, rtl, DRC, LVS pass; open on slew at SS (322.2 ps against 320 ps on 2 pins) | r26 sign-off (eco1), d1725d4 |
-| eco2 revision | the same | netlist change on run r26's database: 34 cells added, 39 changed by the repair stage; not routed (run r27) | r27, b934820 |
+| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r25's database (run r28): `SIGNOFF PASS`, 166 cells touched (117 added, 49 resized); setup +9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps, worst slew 297.1 ps | r28 sign-off (eco1), a833a1e |
+| eco2 (ECO) revision | the same | on run r28's database (run r29): 57 cells touched (39 added, 18 resized); setup +5.7 ps, hold +1.7 ps; `SIGNOFF FAIL` on port buffers at 16 APB inputs, corrected in the netlist script | r29 sign-off (eco2), be8d47a |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
