@@ -116,7 +116,7 @@ The last column names the testbench run or flow run that covers each case.
      - ``eco2`` is applied to the routed database of ``eco1`` with both patches. Its cell count is
        taken against ``eco1``, its frozen objects are checked against the base, and it is delivered
        as the ECO revision.
-     - The ECO runs, not built yet
+     - eco1 sign-off of run r28, eco2 sign-offs of runs r29 and r30
    * - C4
      - A 15-bit luma level field makes a record 738 bits, or 8 beats, so the FIFO port has no spare
        cycle and a backlog never drains at full rate.
