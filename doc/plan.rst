@@ -1196,7 +1196,7 @@ the estimate, because synthesis merged the low positive offset bits into bits 13
 each lane serves several bits and is copied (8 cells), and the select nets need tap buffers. In run r28, on the
 signed-off base of run r25, ``eco1`` touched 166 cells by ``eco/touched_cells.py`` from the sign-off's frozen
 figures (116 added by the script, one repair buffer, 49 cells swapped to SLVT by the repair and swap stages). In
-run r29 ``eco2`` touched 57 cells against ``eco1`` (34 added by the script, 5 repair buffers, 18 swaps).
+run r30 ``eco2`` touched 40 cells against ``eco1`` (34 added by the script, 5 repair buffers, 1 swap).
 
 On a routed database the scan path from a flop to the next one in its chain runs through hold buffers, so
 ``eco2`` follows the chain through buffers to the next scan input before it inserts its flops.

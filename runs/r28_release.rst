@@ -107,3 +107,57 @@ each port's buffer tree, but it counted the port's own net, which has no driving
 every address and control gate was tapped straight on the port. The script now starts the search behind the
 input buffer, and fails if a port has none. The sign-off's eco2 rows in ``runs/signoff.csv`` come from this run
 until the next one is recorded.
+
+Run r30, eco2
+-------------
+
+Run r30 is ``make eco2-final`` at commit 7096f86, on the same start as run r29. The change order again added 34
+cells, now with every APB input taken behind its input buffer, and the repair stage added 5 buffers on one net.
+The full route came out better than run r29's, so the swap stage needed no setup round and swapped one slew
+driver (``_113023_``):
+
+.. code-block:: text
+
+   eco_route: routed, flow extraction, after repair: worst setup 10.0 ps, worst hold 10.7 ps
+   eco_vt_swap: 1 drivers of pins over 300 ps of slew swapped to SLVT
+   eco_vt_swap: 1 cells swapped, worst setup 10.0 ps, worst hold 10.4 ps
+
+The recorded sign-off (``signoff run signoff/vdcm_enc.toml -D revision=eco2 -j 6 --record`` at commit 8089039)
+passed, after ``make check-scan check-vt`` on the same database (16 chains, 10,708 flops, 10.69% SLVT of 93,775
+cells):
+
+.. code-block:: text
+
+   SIGNOFF PASS vdcm_enc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   touched_cells: PASS 40 cells touched
+
+.. list-table:: eco2 sign-off, run r29 against run r30
+   :header-rows: 1
+
+   * - Figure
+     - Run r29
+     - Run r30
+   * - Verdict
+     - ``SIGNOFF FAIL`` (port buffers)
+     - ``SIGNOFF PASS``
+   * - Touched cells against eco1 (added, resized)
+     - 57 (39, 18)
+     - 40 (39, 1)
+   * - Setup at SS, hold at FF
+     - +5.7 ps, +1.7 ps
+     - +10.0 ps, +10.3 ps
+   * - Port skew at SS (limit 45.5 ps), clock slew
+     - 43.1 ps, 53.3 ps
+     - 42.7 ps, 53.4 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 301.3 ps
+     - 298.9 ps
+   * - Static IR drop (VSS), power at TT
+     - 2.66%, 75.1 mW
+     - 2.66%, 75.1 mW
+
+The release run (``--release --out build/signoff/vdcm_enc-eco2-release -j 5``, at commit 8089039, beside the
+recorded one) ended in ``SIGNOFF PASS vdcm_enc-eco2: 30 passed``, with the same figures.
+
+``make views`` then wrote and checked the views of the base and of eco2 (``make view-files`` for the base and
+``make eco2-views``, both ending in ``check_views: timing models pass``).

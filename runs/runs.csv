@@ -32,3 +32,4 @@ r26,eco1 on the r25 final database (flow cc26dd3; slew step d1725d4),6_final; re
 r27,eco2 on the r26 final database (flow cc26dd3),5_4 repair done; stopped at the start of the full route,,,,,,,r26_eco1_on_r25.rst
 r28,eco1 on the r25 final database (flow cc26dd3; register slew swap 9ed92ed),6_final; recorded sign-off PASS at a833a1e (166 cells touched),0.008972,0,0.011345,0,0,,r28_release.rst
 r29,eco2 on the r28 final database (flow cc26dd3),6_final; recorded sign-off FAIL at be8d47a (port buffers on 16 APB inputs; 57 cells touched),0.005726,0,0.001681,0,0,,r28_release.rst
+r30,eco2 on the r28 final database (APB taps behind the input buffers 7096f86),6_final; recorded sign-off PASS at 8089039 (40 cells touched),0.010005,0,0.010281,0,0,,r28_release.rst

@@ -34,11 +34,11 @@ vdcm_enc-eco2,core_area_um2,46606.1
 vdcm_enc-eco2,die_area_um2,48544
 vdcm_enc-eco2,excepted_endpoints,136
 vdcm_enc-eco2,exceptions,16
-vdcm_enc-eco2,hold_slack_ns,0.001681
+vdcm_enc-eco2,hold_slack_ns,0.010281
 vdcm_enc-eco2,max_delays_ns,10.909
 vdcm_enc-eco2,period_ns,0.909
-vdcm_enc-eco2,power_mw,75.1149
-vdcm_enc-eco2,setup_slack_ns,0.005726
+vdcm_enc-eco2,power_mw,75.1116
+vdcm_enc-eco2,setup_slack_ns,0.010005
 vdcm_enc-eco2,synth_cells,74872
 vdcm_enc-eco2,timed_endpoints,46188
-vdcm_enc-eco2,wire_length_um,686917
+vdcm_enc-eco2,wire_length_um,686946

@@ -12,19 +12,17 @@ The picture shows the final design of run r25 (SRAM row along the south edge, co
 edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from
 the DEF of that database.
 
-The base revision is signed off. Run r25 built it from synthesis at commit cc26dd3. Its recorded sign-off at
-commit 91689e5 and its release run (`--release`) at commit a833a1e, on the same database, end in
-`SIGNOFF PASS`. `runs/signoff.csv` holds its figures.
+Release 1.0 is commit 8089039. Both delivered revisions are signed off at the base targets, and each ends in
+`SIGNOFF PASS` in a run with `--release`: the base (run r25, built from synthesis at commit cc26dd3, release run
+at commit a833a1e) and the ECO revision with both change orders (run r30, release run at commit 8089039).
+`runs/signoff.csv` holds their recorded figures. Later commits change only records and documents.
 
-The two change orders (`eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag) are specified,
-modelled and patched, and their testbench passes 17 of 17 runs on each revision. Run r28 applied eco1 to run
-r25's final database and signs off with `SIGNOFF PASS`, recorded at commit a833a1e and in a release run at
-969e84e: 166 cells touched, setup
-+9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps and worst slew 297.1 ps. Run r29 applied eco2 to run r28's
-database (57 cells touched, setup +5.7 ps, hold +1.7 ps) and failed one sign-off item, because the netlist
-change tapped 16 APB inputs on their port nets ahead of the input buffers. The script was corrected at commit
-7096f86 and eco2 is being rebuilt with it (run r30). Until that run signs off, the ECO revision is not signed
-off and there is no release.
+The change orders are `eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag. Run r28 applied
+eco1 to run r25's final database and touched 166 cells. Run r30 applied eco2 to run r28's final database and
+touched 40 cells against it. Both were proved equal to their changed RTL by the sign-off's equiv and rtl checks,
+and both keep the clock tree, pins and outline of the base. eco1 alone also passes its release run (at commit
+969e84e). Run r29, the first eco2 build, failed the port buffer item, because its netlist script tapped 16 APB
+inputs ahead of their input buffers. `make views` built and checked the views of both revisions.
 
 ## Targets and results
 
@@ -48,8 +46,8 @@ off and there is no release.
 | Static IR drop | 3% per rail | VDD 1.31% (9.2 mV, FIFO macro), VSS 2.66% (18.6 mV, a clock leaf buffer in the south channel) | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Power on the bench workload | | 75.1 mW at TT, of which 53.0 mW in the macros and 5.9 mW in the clock | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Scan | every chain shifts | 16 chains, 10,701 flops | `make check-scan` on the r25 final database |
-| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r25's database (run r28): `SIGNOFF PASS`, 166 cells touched (117 added, 49 resized); setup +9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps, worst slew 297.1 ps | r28 sign-off (eco1), a833a1e |
-| eco2 (ECO) revision | the same | on run r28's database (run r29): 57 cells touched (39 added, 18 resized); setup +5.7 ps, hold +1.7 ps; `SIGNOFF FAIL` on port buffers at 16 APB inputs, corrected in the netlist script | r29 sign-off (eco2), be8d47a |
+| eco1 revision | signed off at the base targets, at most 200 cells touched | on run r25's database (run r28): `SIGNOFF PASS`, 166 cells touched (117 added, 49 resized); setup +9.0 ps at SS, hold +11.3 ps at FF, port skew 44.9 ps, worst slew 297.1 ps | r28 sign-off (eco1), a833a1e; release run 969e84e |
+| ECO revision (eco2 on eco1) | the same | on run r28's database (run r30): `SIGNOFF PASS`, 40 cells touched against eco1 (39 added, 1 resized); setup +10.0 ps at SS, hold +10.3 ps at FF, port skew 42.7 ps, worst slew 298.9 ps, IR drop 2.66%, 75.1 mW | r30 sign-off (eco2) and release run, 8089039 |
 
 `NUM_MODES` is 4. The first synthesis, at the planned six modes, counted 74,113 cells. Every count since is above
 the 50,000-cell estimate, so the fewest modes that the architecture accepts come nearest it.
