@@ -167,7 +167,7 @@ again once the sign-off had ended, alone on the machine.
      - ``SIGNOFF PASS``
    * - Setup at SS, TT, FF
      - +6.0, +139.8, +192.3 ps
-     - +8.1, +141.9, +200.4 ps
+     - +8.1, +125.9, +179.0 ps
    * - Hold at SS, TT, FF
      - +24.1, +19.4, +11.4 ps
      - +25.9, +18.6, +12.6 ps
@@ -180,3 +180,11 @@ again once the sign-off had ended, alone on the machine.
    * - Power on the workload at TT
      - 75.1 mW
      - 75.1 mW
+
+This record first gave run r25 +141.9 ps of setup at TT and +200.4 ps at FF. Those figures are not the sign-off's,
+and the report they came from was not recorded. The flow times only SS and FF, so the TT figure cannot have come
+from its reports. A ``make signoff`` of a clean checkout of commit 76edd99 rebuilt the same layout, with every
+figure of ``runs/signoff.csv`` matched exactly, and its report reads +125.9 ps at TT and +179.0 ps at FF
+(``setup_slack_func_TT_ns`` and ``setup_slack_func_FF_ns``), which the table now gives. Run r25's hold figures at
+SS and TT were not compared with that run. Run r22's figures at TT and FF are those of its recorded sign-off at
+commit 3999644 (``r21_full_run.rst``), which no later run has repeated.

@@ -29,7 +29,7 @@ inputs ahead of their input buffers. `make views` built and checked the views of
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r25 sign-off, 91689e5 (built at cc26dd3) (bench) |
-| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | +8.1 ps; +141.9 ps at TT, +200.4 ps at FF | r25 sign-off, 91689e5 (built at cc26dd3) |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps | 909 ps | +8.1 ps; +125.9 ps at TT, +179.0 ps at FF | r25 sign-off, 91689e5 (built at cc26dd3); TT and FF from the sign-off of a clean checkout of 76edd99 |
 | Hold at SS, TT and FF | met | +12.6 ps at FF, +25.9 ps at SS, +18.6 ps at TT | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Clock tree | port skew within 5% of the period, clock slew at TT within 60 ps | port skew 43.6 ps at SS (limit 45.5), clock slew 53.4 ps; insertion 425.1 ps at SS, 86.7 ps spread; 1,324 buffers, 58 gates | r25 sign-off, 91689e5 (built at cc26dd3) |
 | Slew and capacitance | Liberty and SDC limits | none over (worst 0.314 ns against 0.32 ns) | r25 sign-off, 91689e5 (built at cc26dd3) |
