@@ -26,12 +26,13 @@ ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_VARS
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/vdcm_enc_func.sdc flow/config.mk flow/synth.mk flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pre_floorplan.tcl flow/die_size.tcl flow/macros_pins.tcl flow/grid_plan.tcl flow/scan_swap.tcl \
-  flow/scan_chains.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/place.mk flow/post_global_place.tcl flow/scan_chains.tcl flow/place_repair.tcl flow/place_report.tcl
-CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+  flow/scan_chains.tcl flow/pdn.tcl flow/chroma_offset.tcl eco/eco_common.tcl
+PLACE_INPUTS := flow/place.mk flow/post_global_place.tcl flow/spare_cells.tcl flow/scan_chains.tcl flow/strap.tcl flow/place_repair.tcl \
+  flow/place_report.tcl
+CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/strap.tcl
 ROUTE_INPUTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
-ECO_INPUTS := flow/eco_route.tcl flow/layer_rc.tcl
-SWAP_INPUTS := flow/eco_vt_swap.tcl
+ECO_INPUTS := flow/eco_route.tcl flow/layer_rc.tcl flow/strap.tcl
+SWAP_INPUTS := flow/eco_vt_swap.tcl flow/strap.tcl
 FINAL_INPUTS := flow/final.mk flow/layer_rc.tcl
 
 .PHONY: help synth floorplan place cts grt route eco final views view-files signoff signoff-base early check-floorplan check-floorplan-fault ci \

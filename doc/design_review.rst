@@ -216,6 +216,79 @@ the stitching rules and the ``eco1`` estimate were found sound.
        about 110 touched.
      - eco1/eco2 sign-off
 
+Spare cells
+===========
+
+The Spare cells section of the plan, for release 1.1, was reviewed before its first run by a reviewer who
+had no part in it and was given the requirements, the section and the flow scripts that it names.
+Findings S1 to S7 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every spare cell was to be marked do-not-touch when placed. The database then refuses the scan
+       stitching's SI connection (ODB-0369), the test input buffer's move of SE, the clock tree's
+       connection of CLK (ODB-0370 in a 41-flop trial) and the leaf repair of ``post_cts.tcl``.
+     - Serious
+     - Spare flops stay unmarked. Gates, buffers, ties and tie nets are marked.
+     - base run r31 through the clock tree stage, and its sign-off
+   * - S2
+     - The change orders still ran the repair stage, which repairs, legalises and reroutes every net,
+       and the Vt swap, while the frozen check kept no ``base_layers``. An added buffer or a swapped
+       master would have signed off as metal only, and the clamp flag's ``except`` names assumed seven
+       new clock sinks.
+     - Serious
+     - A change order runs ``flow/eco_metal.tcl``, which reconnects pins, fails when any cell differs
+       and routes only the changed nets. Each revision keeps ``base_layers``, and its ``except`` names
+       only the spare cells that it takes into use.
+     - eco1 and eco2 sign-off (frozen)
+   * - S3
+     - The Vt swap stage after the routed repair did not part the strap, so its swaps never saw the
+       select and sixth offset paths, which could stay near the -25 ps that the full route left in
+       run r25. A change order's full route would then move every path by some 20 ps more.
+     - Serious
+     - The Vt swap stage parts the strap like the repair stages. The change order routes only the
+       changed nets and keeps every other wire.
+     - eco1 sign-off (setup at SS)
+   * - S4
+     - The stitching paired only ``sync_stage1`` and ``rst_stage1`` flops, so a spare ``pclk`` flop
+       taken as a first synchroniser stage would also feed an unrelated SI, which the crossings check
+       rejects.
+     - Serious
+     - The stitching keeps each group's spare flops together in pairs, so a pair can become a
+       synchroniser with no scan change.
+     - eco2 sign-off (crossings), check-scan
+   * - S5
+     - Tie nets and strap ties stay marked, so a change order that frees a spare input or moves the
+       strap stops on ODB-0372 or ODB-0369.
+     - Serious
+     - The netlist scripts lift the marks on what they reconnect and set them again.
+     - eco1 and eco2 runs
+   * - S6
+     - One ``spare_*`` entry in the allow list, shared by every revision, would excuse a used spare
+       left half connected, and after ``eco1`` the open tie is ``chroma_sixth_strap_lo``.
+     - Minor
+     - No entry is needed. The structure check judges ports and nets, and on the placed base of run
+       r31 it passed with only the 32 port entries of release 1.0. The netlist scripts fail when a
+       used spare keeps an input on its tie.
+     - structure check of each revision
+   * - S7
+     - The clamp and APB groups held no reserve for hold, although run r30 needed 5 repair buffers,
+       and the section gave about 60 um2 for cells whose Liberty area is 47 um2. A metal-only change
+       reports no added cells, so its touched count would read 0.
+     - Minor
+     - Three BUFx2 join each of the two groups, the area comes from the run, and
+       ``eco/touched_cells.py`` also counts every cell whose connections differ between the start and
+       final netlists.
+     - check-touched-fault, eco1 and eco2 counts
+
 Line buffer free list
 =====================
 

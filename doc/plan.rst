@@ -1134,10 +1134,13 @@ starts a transfer, it is left out of the comparison, and writes of 1 during a tr
 clear. The core turns it into a one-cycle clear pulse, and an event in the same cycle keeps the flag
 set, as it does for the STATUS bits.
 
-The Y event of a block launched at T is registered at T+19 and sets the flag at T+20, and the Cg
-event sets it at T+24. The seven FIFO writes of the block run from T+19 to T+25, so its first beat
-cannot be offered before T+28. A block's QP is accepted before its launch, so the block can set the
-flag no earlier than 20 ``clk`` cycles after its QP. The port-level windows of the interface
+The clamp event is registered from the clamp bit registers, a cycle after they load, so that the OR of
+the clamp bits starts at a register (see Spare cells). The Y event of a block launched at T is
+registered at T+20 and sets the flag at T+21, and the Cg event sets it at T+25. The seven FIFO writes
+of the block run from T+19 to T+25, so its first beat cannot be offered before T+28. A block's QP is
+accepted before its launch, so the block can set the flag no earlier than 21 ``clk`` cycles after its
+QP. In release 1.0 the event was taken from the D inputs of the clamp bit registers, one cycle
+earlier. The port-level windows of the interface
 specification rest on these two bounds. Both crossings are covered by the existing ``set_max_delay``
 bounds between the two clocks, and the constraints do not change.
 
@@ -1222,6 +1225,147 @@ The ECO testbench is the base testbench with ``eco/eco_tb.patch`` applied to a c
 (``eco/run_tb.sh REVISION``). It takes the revision as ``+revision=``, codes the ECO copies of the base
 cases under ``eco1`` and ``eco2``, and adds five runs: ``eco_quant``, ``eco_clamp_flag``,
 ``eco_clamp_clear``, ``eco_reset_core`` and ``eco_reset_apb``.
+
+Spare cells
+===========
+
+From release 1.1 on, both change orders are made in metal only, because the panel vendor's approval can
+come after the base layers of the chip are made. The base therefore carries what the change orders
+need: the chroma offset of ``eco1`` built in and selected by a tie cell, and placed spare cells for
+``eco2`` and for changes that are not known yet. A change order may then change metal and via layers
+only. Every cell keeps its master, its place and its orientation, and the fill stays as it is. Repair and
+Vt swaps are therefore not available to a change order, and its netlist script must close with what the
+base provides.
+
+Chroma offset select
+--------------------
+
+``eco1`` needs an offset select at every load of the 38 offset flops in the eight lanes, and in release
+1.0 its netlist script added 117 cells at those loads, each of a type and place that only the final
+netlist fixes. Spare gates cannot stand in for them. They would have to lie beside each lane's
+compressor tree in those types, and run r26 needed 44 SLVT swaps after the route of the change, which a
+metal-only change cannot make. The base therefore builds the change itself, with its select held off.
+
+``flow/chroma_offset.tcl`` runs in the floorplan stage, after the scan swap, and builds the same selects
+as the 1.0 script, named ``chroma_sixth_*``. The row decode is gated by the strap net
+``chroma_sixth_strap``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Value
+   * - select of lanes 1 to 7
+     - chroma row and strap
+   * - select of lane 0
+     - chroma row, hi row and strap
+   * - inverse of each select
+     - its NAND
+
+The tie cell ``chroma_sixth_strap_lo`` (TIELOx1) holds the strap at 0, so every select is 0 and every
+lane takes the base offset. The base's function does not change, and equiv and rtl prove it against
+the base netlist and RTL. The TIEHIx1 ``chroma_sixth_strap_hi`` is placed beside it with its output open.
+``eco1`` moves the strap from the low tie to the high one, which changes the connections of the two ties
+and reroutes one net.
+
+The static timing analysis propagates a tie cell's constant, so with the strap tied it does not time
+the select paths nor the sixth offset's taps, which are the paths that ``eco1`` brings to life. The
+placement repair, the clock tree stage's repair, the repair stage on the routed database and the Vt swap
+stage therefore part the strap from its tie while they work, and tie it again before they write. Those
+steps time both offsets and the selects, and the routed repair keeps its 25 ps setup and 15 ps hold
+margin on them. The sign-off of the base times the tied netlist, and that of ``eco1`` the other choice.
+The global route stage's stock repair sees the tied netlist only.
+
+The select adds about 150 cells to the netlist before placement (the 1.0 script added 117 to the routed
+netlist), 46 of them tap buffers that the buffer removal before global placement takes out again. Most
+of its cells stand in the offset path of stage 9 with their select at a constant, so they switch only
+when the QP changes.
+
+Mix and places
+--------------
+
+Spare cells are placed after global placement, before the scan chains are stitched, in four kinds of
+group. Each group has its own TIELOx1 that holds every input of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 48 28
+
+   * - Group
+     - Count
+     - Cells of each group
+     - Place
+   * - Clamp
+     - 1
+     - OR5x1 x3, OR4x1 x2, AND5x1 x3, AND4x1 x2, AND2x2 x2, NOR2x1 x2, NAND2x2 x2, OA21x2 x2, INVx1 x2,
+       BUFx4f x3, BUFx2 x3, scan flop on ``clk`` x2
+     - centre of the 17 clamp registers of ``u_recon``
+   * - APB
+     - 1
+     - scan flop on ``clk`` x4 and on ``pclk`` x6, OR5x1 x3, AND5x1 x2, AND4x1 x2, AND2x2 x4, NAND2x2
+       x4, NOR2x1 x4, NOR3x1 x2, OA21x2 x3, AO22x1 x2, AO31x2 x2, INVx1 x4, BUFx4f x3, BUFx2 x3
+     - centre of the flops of ``u_apb_regs``
+   * - Lane
+     - 8
+     - AO22x2, AO21x2, AND2x2, OR2x2, NAND2x2, INVx2, BUFx4f x2
+     - centre of each lane's stage 9 registers (``sum9`` and ``carry9``)
+   * - Grid
+     - up to 24
+     - AO22x1, OA21x2, AND2x2, OR2x2, NAND2x2, NOR2x1, INVx2, BUFx4f, scan flop on ``clk``
+     - 8 by 3 points over the logic band north of the macro row, leaving out points on a macro or its
+       halo
+
+The clamp and APB groups hold the cell types of the 1.0 ``eco2`` script with a margin: the OR of the 16
+clamp bits in both polarities, because their registers drive QN only, the event, the flag and its clear pulse on ``clk``, and the pending clear, its shadow, both
+synchroniser stages, the write decode and the read select on ``pclk``. Their BUFx4f drive the wire from
+the loop to the APB registers, and their BUFx2 are the reserve for hold. The lane groups serve changes of
+the quantizer, and the grid serves changes that nobody knows yet.
+
+Spare flops
+-----------
+
+Spare flops are SDFHx1 with D held low and QN open but for the scan chain. The ``clk`` flops hang on the
+net of the ``clk`` port, never behind a ``clk_gate``, and the ``pclk`` flops on the ``pclk`` port net,
+so the clock tree builds them in as leaves of the free trees. The stitching script takes them by their
+clock like every other flop, so the ``pclk`` spare flops share a chain only with ``pclk`` flops. It keeps
+each group's spare flops together in pairs, in name order, so that a change order can make a pair a
+synchroniser, first stage first, with the first stage feeding only the second stage's D and SI and no
+chain ending on it. A change order that uses a spare flop connects its D and QN and leaves its clock, SE
+and SI as they are. The scan shift simulation shifts through them.
+
+Connection and protection
+-------------------------
+
+Every spare cell is named ``spare_<group>_<index>_<position>_<cell>``, its inputs are on its group's tie
+net, and its output is open. The insertion marks every spare gate, buffer and tie cell and every tie net
+do-not-touch in the database, so the repair commands of the placement, clock tree, global route and routed
+stages neither resize, buffer nor remove them. The buffer removal before global placement runs before
+they exist, and the Vt swap stage skips every marked cell. The spare flops stay unmarked, because the
+database refuses a new connection to a marked cell, and the scan stitching, the test input buffers, the
+clock tree and its leaf repair all connect their pins. No repair step removes a flop, and none times a
+spare flop's D or scan path in the functional mode.
+
+A change order lifts the marks of the spare cells, tie nets and strap ties that it reconnects, makes the
+connections, and marks the tie nets and ties again.
+
+The sign-off's structure check judges ports and nets, not open cell outputs. On the placed base of run
+r31 it passed with the same 13 constant outputs and 19 unread inputs (all of them ports) that the
+configuration already lists, so the spare cells need no ``[[allow]]`` entry, and an entry naming them
+would fail, because a name that matches nothing fails. A spare cell taken into use but left half
+connected still shows, since a change order's netlist script fails when an input stays on its tie.
+
+Timing room
+-----------
+
+``eco1`` lengthens no path that the base does not repair, as given above. ``eco2`` takes its clamp event
+from the outputs of the 16 clamp bit registers and their valid, not from their D inputs as in release
+1.0, so the OR of the clamp bits starts at a register and does not lengthen the loop's last stage. The
+flag is then set one cycle later than in release 1.0, which still lies within the bounds that the
+interface specification rests on. The paths of ``eco2`` otherwise run between flops at
+``pclk`` or between the clamp group and the APB group at ``clk``, with one long wire buffered by spare
+buffers.
+
 
 References
 ==========

@@ -1,4 +1,4 @@
-# Repair and change orders on the routed database
+# Repair on the routed database
 
 # Load the database without its written constraints, which hold the clock tree stage's reference registers
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -11,16 +11,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Repair to margins above zero, because the full route after the repair moves every net
 # In run r21 the route took the repaired predictor paths from +5 ps of setup to -16.9 ps, and hold from +5 ps to
-# -4.7 ps, so the base is repaired to 25 ps and 15 ps. A change order keeps 5 ps, because every cell that its
-# repair touches counts against its limit, and the base's margin covers its route.
-set eco_script [expr {[info exists ::env(ECO_SCRIPT)] ? $::env(ECO_SCRIPT) : ""}]
-if {$eco_script eq ""} {
-  set setup_margin 25
-  set hold_margin 15
-} else {
-  set setup_margin 5
-  set hold_margin 5
-}
+# -4.7 ps, so the base is repaired to 25 ps and 15 ps.
+set setup_margin 25
+set hold_margin 15
 
 set ::report $::env(REPORTS_DIR)/5_4_eco.rpt
 file delete -force $::report
@@ -51,81 +44,6 @@ proc electrical_misses {} {
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $misses
-}
-
-# Give the scale of a SPEF file's capacitance and resistance units
-proc spef_units {file} {
-  set scale [dict create C 0 R 0]
-  set in [open $file]
-  while {[gets $in line] >= 0 && ![string match {\*D_NET*} $line]} {
-    if {[regexp {^\*(C|R)_UNIT\s+(\S+)\s+(\S+)} $line - kind number unit]} {
-      set prefix [dict get {FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6 F 1 OHM 1 KOHM 1e3 MOHM 1e6} [string toupper $unit]]
-      dict set scale $kind [expr {$number * $prefix}]
-    }
-  }
-  close $in
-  if {![dict get $scale C] || ![dict get $scale R]} {
-    error "eco_route: no capacitance or resistance unit in $file"
-  }
-  return $scale
-}
-
-# Copy a SPEF file, with the named nets' sections taken from another SPEF file in the first file's units
-# In run r22 the sign-off's extraction was in pF and ohm and the placement estimate in fF and kohm, so a merge of
-# the text made the estimated nets a thousand times too heavy.
-proc merge_spef {base estimate names target} {
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted [string map {\\ {}} $name] 1
-  }
-  set base_units [spef_units $base]
-  set estimate_units [spef_units $estimate]
-  set cap_scale [expr {[dict get $estimate_units C] / [dict get $base_units C]}]
-  set res_scale [expr {[dict get $estimate_units R] / [dict get $base_units R]}]
-  set out [open $target w]
-  set map [dict create]
-  set keep 1
-  set in [open $base]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*D_NET (\S+)} $line - name]} {
-      if {[dict exists $map $name]} {
-        set name [dict get $map $name]
-      }
-      set keep [expr {![dict exists $wanted [string map {\\ {}} $name]]}]
-    } elseif {[regexp {^(\*\d+) (\S+)$} $line - index mapped]} {
-      dict set map $index $mapped
-    }
-    if {$keep} {
-      puts $out $line
-    } elseif {[string match {\*END*} $line]} {
-      set keep 1
-    }
-  }
-  close $in
-  set found 0
-  set keep 0
-  set section ""
-  set in [open $estimate]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*D_NET (\S+) (\S+)} $line - name total]} {
-      set keep [dict exists $wanted [string map {\\ {}} $name]]
-      incr found $keep
-      set section ""
-      set line "*D_NET $name [expr {$total * $cap_scale}]"
-    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line - section]} {
-    } elseif {$keep && $section in {CAP RES} && [regexp {^(\d+\s.*\s)(\S+)$} $line - head value]} {
-      set line "$head[expr {$value * ($section eq "CAP" ? $cap_scale : $res_scale)}]"
-    }
-    if {$keep} {
-      puts $out $line
-      if {$section eq "END"} {
-        set keep 0
-      }
-    }
-  }
-  close $in
-  close $out
-  return $found
 }
 
 proc eco_report {tag} {
@@ -170,12 +88,17 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $renamed nets renamed apart from their instances"
 
+# Part the chroma offset strap, so that the selects and both offsets are repaired
+source $::env(FLOW_DIR)/strap.tcl
+strap_part
+
 lassign [eco_report "routed, sign-off parasitics, before repair"] setup hold
 set electrical [electrical_misses]
 puts "eco_route: $electrical slew and capacitance misses with scan_en and test_mode free"
 
-if {$eco_script eq "" && $setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco_route: no setup or hold miss; the routed database is written with no change but the net names"
+  strap_tie
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "eco_route: written"
   exit
@@ -184,55 +107,23 @@ if {$eco_script eq "" && $setup >= 0 && $hold >= 0 && $electrical == 0} {
 remove_fillers
 global_route -start_incremental
 
-# Apply the change order
-if {$eco_script ne ""} {
-  puts "eco_route: change order $eco_script"
-  source $eco_script
-}
-
-# Estimate the wires of the nets that the change order made or changed
-# The sign-off parasitics have no wire for a new net and the old wire for a changed one, so in run r20 the repair
-# saw no wire on a 30-load net and left it at 215 ps of slew. Those nets take the placement estimate, and every
-# other net keeps its sign-off parasitics. The estimate also sets the source that the repair commands use for the
-# nets they make themselves.
-set estimated {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend estimated [$net getName]
-    }
-  }
-}
-if {[info exists ::eco_changed_nets]} {
-  lappend estimated {*}$::eco_changed_nets
-}
-set estimated [lsort -unique $estimated]
-set estimate_stem $::env(RESULTS_DIR)/5_4_eco_estimate
-estimate_parasitics -placement -spef_file $estimate_stem.spef
-foreach {corner name} {slow SS fast FF} {
-  set merged $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  set found [merge_spef $::env(ECO_SPEF_DIR)/$name.spef ${estimate_stem}_$corner.spef $estimated $merged]
-  if {[llength $estimated] && !$found} {
-    error "eco_route: none of the [llength $estimated] new or changed nets is in the $corner estimate"
-  }
-  read_spef -corner $corner $merged
-}
-puts "eco_route: $found of [llength $estimated] new or changed nets estimated from placement"
+# Let the repair estimate the nets that it makes from placement, and keep the sign-off parasitics on every other net
+estimate_parasitics -placement
+read_signoff_parasitics
 
 # Repair slew with the test ports free, because no repair step buffers a net that case analysis holds constant
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Repair only what misses, because every cell that repair touches counts against a change order
+# Repair only what misses
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
+strap_tie
 
 # Legalise with every unchanged cell locked, so that only new and resized cells move
 # Keep the placement stage's free site beside each cell: without it, run r19a's repaired cells abutted their
@@ -280,11 +171,6 @@ if {[file exists $access_file]} {
     lappend listed [$block findNet $name]
   }
   close $stream
-}
-if {[info exists ::eco_changed_nets]} {
-  foreach name $::eco_changed_nets {
-    lappend listed [$block findNet $name]
-  }
 }
 foreach net $listed {
   if {$net ne "NULL"} {

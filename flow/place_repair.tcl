@@ -2,9 +2,13 @@
 
 # Repair setup on the placed netlist ahead of legalisation, because the stock placement stage fixes only slew,
 # load and fanout. The worst tenth of the violating endpoints and 2,000 moves hold the step to about six minutes
-# at 90,000 cells.
+# at 90,000 cells. The chroma offset strap is parted meanwhile, so that the selects and both offsets are timed.
+source $::env(FLOW_DIR)/strap.tcl
+strap_part
 estimate_parasitics -placement
 repair_timing_helper -setup -repair_tns 10 -max_iterations 2000
+strap_tie
+estimate_parasitics -placement
 
 # Buffer the test inputs
 # The functional constraints hold scan_en and test_mode at 0, and buffer_ports skips a constant input, so lift the

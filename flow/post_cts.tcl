@@ -445,8 +445,13 @@ foreach bterm [$block getBTerms] {
 set_clock_uncertainty -hold 28 $port_registers
 puts "post_cts: hold uncertainty 28 ps at [llength $port_registers] input port registers"
 
-# Repair and legalise
+# Repair and legalise, with the chroma offset strap parted so that both offsets are repaired
+source $::env(FLOW_DIR)/strap.tcl
+strap_part
+estimate_parasitics -placement
 repair_timing_helper
+strap_tie
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -29,6 +29,9 @@ if {$moved != 272} {
 }
 puts "post_global_place: $moved first-stage pass-through registers held within [expr {$band_depth / $dbu}] um of the north edge"
 
+# Place the spare cells before stitching, so that their flops join the chains
+uplevel #0 [list source $::env(FLOW_DIR)/spare_cells.tcl]
+
 # Stitch scan chains by placement
 source $::env(FLOW_DIR)/scan_chains.tcl
 stitch_scan_chains 1

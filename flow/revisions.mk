@@ -54,7 +54,9 @@ $(REVISIONS:%=%-signoff): %-signoff: %-synth %-final
 	  CHECKS_DIR=build/checks_$*
 	@# Count the touched cells even when the run fails, and keep the run's exit status.
 	status=0; signoff run $(SIGNOFF_CONFIG) -D revision=$* -j $(NUM_CORES) || status=$$?; \
-	  python3 eco/touched_cells.py build/signoff/vdcm_enc-$*/report.json && exit $$status
+	  python3 eco/touched_cells.py build/signoff/vdcm_enc-$*/report.json \
+	    --start $(call revision_build,$(START_$*))/results/asap7/vdcm_enc/base/6_final.v \
+	    --final $(call revision_build,$*)/results/asap7/vdcm_enc/base/6_final.v && exit $$status
 
 # Stages inside the revision folder
 # These rules exist only in the sub-make that a revision target starts, where BUILD is the revision folder, so that
@@ -64,7 +66,7 @@ ifeq ($(BUILD),$(call revision_build,$(REVISION)))
 
 .PHONY: revision-start revision-eco revision-final
 
-# Copy the start database under the names that eco_route.tcl and the final stage read
+# Copy the start database under the names that eco_metal.tcl and the final stage read
 START_RESULTS := $(abspath $(call revision_build,$(START_$(REVISION))))/results/asap7/vdcm_enc/base
 $(STAMPS)/eco_start.hash: FORCE
 	@test -s $(START_RESULTS)/6_final.odb -a -s $(START_RESULTS)/6_final.sdc || \
@@ -80,23 +82,16 @@ $(STAMPS)/eco_start.done: $(STAMPS)/eco_start.hash
 revision-start: $(STAMPS)/eco_start.done
 
 # ECO stage
-# The repair stage applies the change order on the start database with its sign-off parasitics.
-ECO_STAGE = $(call eco_route_run,ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl)
-
-# Swap the drivers of pins within 20 ps of the 320 ps slew limit after the change order's route
-VT_SWAP_ARGS := SWAP_SLEW_LIMIT_PS=300
+# The change order is made in metal only on the start database: it reconnects cells that the base holds, spare
+# cells among them, and routes the changed nets. No repair or Vt swap follows, because either would change a cell.
 $(STAMPS)/eco_stage.hash: $(STAMPS)/eco_start.done FORCE
-	$(call update_hash,$(STAMPS)/eco_start.hash eco/$(REVISION).tcl eco/eco_common.tcl $(ECO_INPUTS) $(SWAP_INPUTS))
+	$(call update_hash,$(STAMPS)/eco_start.hash eco/$(REVISION).tcl eco/eco_common.tcl flow/eco_metal.tcl flow/layer_rc.tcl)
 
 $(STAMPS)/eco_stage.done: $(STAMPS)/eco_stage.hash
-	$(if $(strip $(ECO_STAGE)),,@echo "$(REVISION): ECO_STAGE is not set in flow/revisions.mk"; exit 1)
-	rm -f $(RESULTS)/5_route.odb
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D stage=5_3_fillcell --only parasitics \
-	  --out $(ECO_PARASITICS) -j 4
-	$(ECO_STAGE)
-	@test -s $(RESULTS)/5_route.odb || { echo "$(REVISION): the ECO stage wrote no 5_route.odb"; exit 1; }
+	rm -f $(RESULTS)/5_route.odb $(LOGS)/5_4_eco.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl
+	@grep -q '^eco_metal: written' $(LOGS)/5_4_eco.log || { echo "$(REVISION): the ECO stage did not finish"; exit 1; }
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
-	$(eco_vt_swap_run)
 	@touch $@
 revision-eco: $(STAMPS)/eco_stage.done
 
@@ -115,20 +110,27 @@ endif
 endif
 
 # Touched-cell count
-# Pass on a report within the limit, and fail on one over it, one without cells_moved and one with a figure that is
-# not a count.
+# Pass on a report and netlists within the limit, and fail on a report over it, one without cells_moved, one with a
+# figure that is not a count, a missing netlist and a netlist with a statement that is not an instance.
 TOUCHED_CASES := tests/cases/touched_cells
+TOUCHED_NETLISTS = --start $(TOUCHED_CASES)/start.v --final $(TOUCHED_CASES)/final.v
 .PHONY: check-touched-fault
 check-touched-fault:
 	@mkdir -p $(CHECKS_DIR)/touched
-	python3 eco/touched_cells.py $(TOUCHED_CASES)/within_limit.json
+	python3 eco/touched_cells.py $(TOUCHED_CASES)/within_limit.json $(TOUCHED_NETLISTS)
 	@for case in over_limit:'over the limit' missing_moved:'no readable figure for cells_moved' \
-	  unreadable_figure:'no readable figure for cells_resized'; do \
+	  unreadable_figure:'no readable figure for cells_resized' missing_netlist:'cannot read' \
+	  unparsed_netlist:'unparsed statement'; do \
 	  name=$${case%%:*}; message=$${case#*:}; \
+	  report=$(TOUCHED_CASES)/$$name.json; netlists="$(TOUCHED_NETLISTS)"; \
+	  case $$name in \
+	    missing_netlist) report=$(TOUCHED_CASES)/within_limit.json; netlists="$${netlists/final.v/absent.v}";; \
+	    unparsed_netlist) report=$(TOUCHED_CASES)/within_limit.json; netlists="$${netlists/final.v/unparsed.v}";; \
+	  esac; \
 	  echo "check-touched-fault: $$name"; \
-	  if python3 eco/touched_cells.py $(TOUCHED_CASES)/$$name.json > $(CHECKS_DIR)/touched/$$name.log 2>&1; \
-	  then echo "check-touched-fault: the count passed on $$name.json"; exit 1; fi; \
+	  if python3 eco/touched_cells.py $$report $$netlists > $(CHECKS_DIR)/touched/$$name.log 2>&1; \
+	  then echo "check-touched-fault: the count passed on $$name"; exit 1; fi; \
 	  grep "FAIL .*$$message" $(CHECKS_DIR)/touched/$$name.log > /dev/null || \
-	    { cat $(CHECKS_DIR)/touched/$$name.log; echo "check-touched-fault: $$name.json failed for another reason"; exit 1; }; \
+	    { cat $(CHECKS_DIR)/touched/$$name.log; echo "check-touched-fault: $$name failed for another reason"; exit 1; }; \
 	  grep FAIL $(CHECKS_DIR)/touched/$$name.log; \
 	done

@@ -103,13 +103,27 @@ proc scan_units {flops} {
     dict set seconds [$second getName] 1
   }
   set units {}
+  set spares [dict create]
   foreach inst $flops {
     set name [$inst getName]
     if {[dict exists $seconds $name]} continue
-    if {[dict exists $partners $name]} {
+    if {[regexp {^(spare_\w+?_\d+)_\d+_SDFH} $name - group]} {
+      dict lappend spares $group $inst
+    } elseif {[dict exists $partners $name]} {
       lappend units [list $inst [dict get $partners $name]]
     } else {
       lappend units [list $inst]
+    }
+  }
+
+  # Keep a group's spare flops together in pairs
+  # A change order can then make a pair a synchroniser, first stage first, with no scan connection to change.
+  dict for {group members} $spares {
+    set members [lmap entry [lsort -dictionary -index 0 [lmap inst $members {list [$inst getName] $inst}]] {
+      lindex $entry 1
+    }]
+    for {set index 0} {$index < [llength $members]} {incr index 2} {
+      lappend units [lrange $members $index [expr {$index + 1}]]
     }
   }
   return $units

@@ -55,5 +55,8 @@ if {$plain} {
   error "scan_swap: $plain flops are not scan flops"
 }
 
+# Build the chroma offset select on the scan flops
+uplevel #0 [list source $::env(FLOW_DIR)/chroma_offset.tcl]
+
 # Stitch the chains in name order until placement gives locations
 stitch_scan_chains 0
