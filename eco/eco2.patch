@@ -166,7 +166,7 @@ diff -ruN a/rtl/recon.sv b/rtl/recon.sv
  
 -  // Advance stage control
 +  // Advance stage control and flag clamping components
-+  // The clamp event runs on the free clock, so it is high for one cycle for each component that clamps.
++  // The clamp event runs on the free clock a cycle after the clamp bits load, once for each component that clamps.
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
        clamp_v16 <= 1'b0;
@@ -175,7 +175,7 @@ diff -ruN a/rtl/recon.sv b/rtl/recon.sv
      end else begin
        clamp_v16 <= inv_valid;
        cg_done <= rec_load[2];
-+      clamp_event <= inv_valid && (clamped != '0);
++      clamp_event <= clamp_v16 && (clamp16 != '0);
      end
    end
  

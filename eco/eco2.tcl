@@ -98,7 +98,7 @@ proc tap {source polarity location} {
   }
   set root [lindex [dict get $taps $source] 0 0]
   set name "eco2_tap_[string trim [regsub -all {[^A-Za-z0-9]+} [lindex [split $source .:] end] _] _]"
-  set net [add_cell INVx1 $name [dict create A $root] $location]
+  set net [spare_cell INVx1 $name [dict create A $root] $location]
   dict lappend taps $source [list $net $polarity]
   return $net
 }
@@ -121,68 +121,87 @@ proc clock_source {inst} {
   return ""
 }
 
-# Add a scan flop on the clock leaf and scan enable of a neighbouring register
-# Synthesis would name the register after its RTL name with the flop type appended, and the database escapes the
-# brackets, so the new flop is named the same way.
-proc add_flop {register suffix like location} {
-  global block added
-  set name "[string map {[ \\[ ] \\]} $register]$suffix"
-  set inst [odb::dbInst_create $block [$like getMaster] $name]
-  if {[missing $inst]} {
-    eco_fail "cannot create flop $register, the name is taken"
+# Take a spare cell of a type into use, the nearest unused one to a point
+# A spare cell is unused while its output is open. Its inputs leave the group's tie net for the given nets, and
+# the marks that keep the flow off the cell and the tie net are lifted for the change and set again on the net.
+set used_spares {}
+proc spare_cell {master name pins location} {
+  global block used_spares vt_suffix
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "$master$vt_suffix"} continue
+    if {![missing [[$inst findITerm Y] getNet]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [lindex $location 0]) + abs([$box yMin] - [lindex $location 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
   }
-  set net [odb::dbNet_create $block "eco2_[regsub -all {[^A-Za-z0-9]+} $register _]_qn"]
+  if {$best eq ""} {
+    eco_fail "no unused spare $master is left for $name"
+  }
+  set tie_net ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && ![missing [$iterm getNet]]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  $best setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  dict for {pin input} $pins {
+    set iterm [$best findITerm $pin]
+    $iterm disconnect
+    $iterm connect $input
+    mark_changed $input
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && ![missing [$iterm getNet]] && [[$iterm getNet] getName] eq [$tie_net getName]} {
+      eco_fail "input [[$iterm getMTerm] getName] of [$best getName] is left on its tie for $name"
+    }
+  }
+  $tie_net setDoNotTouch 1
+  mark_changed $tie_net
+  set net [odb::dbNet_create $block $name]
   if {[missing $net]} {
-    eco_fail "cannot create the output net of $register"
+    eco_fail "cannot create net $name, the name is taken"
   }
-  foreach pin {CLK SE} {
-    [$inst findITerm $pin] connect [pin_net $like $pin]
-    mark_changed [pin_net $like $pin]
-  }
-  [$inst findITerm QN] connect $net
+  [$best findITerm Y] connect $net
   mark_changed $net
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-  dict set ::registers $register [list $inst]
+  lappend used_spares [$best getName]
+  puts [format "eco2:   %-28s %-28s %6.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
+  return $net
+}
+
+# Take a spare flop into use by its name, which the base's spare groups fix
+# Its clock, scan enable and scan input stay as they are. D leaves the tie net when the function connects it.
+proc spare_flop {name clock} {
+  global block used_spares
+  set inst [$block findInst $name]
+  if {[missing $inst] || ![is_flop $inst]} {
+    eco_fail "the base has no spare flop $name"
+  }
+  if {[clock_source $inst] ne $clock} {
+    eco_fail "spare flop $name is not clocked from $clock through buffers alone"
+  }
+  set tie_net [pin_net $inst D]
+  if {![string match spare_*_low [$tie_net getName]]} {
+    eco_fail "spare flop $name is in use (D on [$tie_net getName])"
+  }
+  lappend used_spares $name
   return $inst
 }
 
-# Insert flops into the scan chain right after a register
-# The chain runs from each flop's QN to the next flop's SI. The register must not be a first synchroniser stage,
-# which would part it from its second stage, and must not end its chain.
-proc insert_in_chain {anchor flops} {
-  if {[regexp {(sync|rst)_stage1} [register_name $anchor]]} {
-    eco_fail "cannot insert after [register_name $anchor], a first synchroniser stage"
-  }
-
-  # Follow the chain through the hold buffers that the routed database has on its scan paths
-  set next {}
-  set pending [list [pin_net $anchor QN]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [is_flop $inst]} {
-        lappend next $iterm
-      } elseif {[cell_kind $inst] eq "buffer"} {
-        lappend pending [pin_net $inst Y]
-      }
-    }
-  }
-  if {[llength $next] != 1} {
-    eco_fail "[register_name $anchor] feeds [llength $next] scan inputs, not one"
-  }
-  set previous [[lindex $next 0] getNet]
-  foreach flop $flops {
-    move_pin [$flop findITerm SI] $previous
-    set previous [pin_net $flop QN]
-  }
-  move_pin [lindex $next 0] $previous
-  puts "eco2: scan chain: [join [lmap flop [list $anchor {*}$flops] {register_name $flop}] { -> }] ->\
- [register_name [[lindex $next 0] getInst]]"
+proc connect_d {flop net} {
+  set iterm [$flop findITerm D]
+  set tie_net [$iterm getNet]
+  $tie_net setDoNotTouch 0
+  $iterm disconnect
+  $tie_net setDoNotTouch 1
+  mark_changed $tie_net
+  $iterm connect $net
+  mark_changed $net
 }
 
 puts "eco2: clamp flag on block [$block getName]"
@@ -235,50 +254,81 @@ foreach {inst port} [list $clamp_valid clk $clear_qp clk $pending_qp pclk $shado
   }
 }
 
-# Add the seven flops
-set clamp_event [add_flop u_recon_loop.u_recon.clamp_event {$_SDFF_PN0_} $clamp_valid [beside $clamp_valid]]
-set clear_clamp [add_flop u_apb_regs.clear_clamp {$_SDFF_PN0_} $clear_qp [beside $clear_qp]]
-set clamp_flag [add_flop u_apb_regs.clamp_flag {$_SDFF_PN0_} $clear_qp [beside $clear_clamp]]
-set pending_clamp [add_flop u_apb_regs.pending_clear_clamp {$_SDFFE_PN0P_} $pending_qp [beside $pending_qp]]
-set shadow_clamp [add_flop u_apb_regs.shadow_clear_clamp {$_SDFFE_PN0P_} $shadow_qp [beside $shadow_qp]]
-set status_first [add_flop u_apb_regs.u_status_sync.sync_stage1\[3\] {$_DFF_P_} $status_high [beside $status_high]]
-set status_second [add_flop u_apb_regs.u_status_sync.q\[3\] {$_DFF_P_} $status_high [beside $status_first]]
-puts "eco2: 7 flops added beside their neighbours"
+# Take the seven flops from the spare groups
+# The event is a clk flop of the clamp group, and the flag and its clear pulse are clk flops of the APB group, all
+# on leaves of the free clk. The pending clear, its shadow and the synchroniser pair are pclk flops of the APB
+# group. The base stitches each group's spare flops in pairs, so spare_apb_0_4 feeds the SI of spare_apb_0_5 and
+# nothing else, and the pair becomes the synchroniser with no scan change.
+set clamp_event [spare_flop spare_clamp_0_26_SDFHx1 clk]
+set clamp_flag [spare_flop spare_apb_0_0_SDFHx1 clk]
+set clear_clamp [spare_flop spare_apb_0_1_SDFHx1 clk]
+set status_first [spare_flop spare_apb_0_4_SDFHx1 pclk]
+set status_second [spare_flop spare_apb_0_5_SDFHx1 pclk]
+set pending_clamp [spare_flop spare_apb_0_6_SDFHx1 pclk]
+set shadow_clamp [spare_flop spare_apb_0_8_SDFHx1 pclk]
+set scan_next {}
+set pending [list [pin_net $status_first QN]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[cell_kind $inst] eq "buffer"} {
+      lappend pending [pin_net $inst Y]
+    } else {
+      lappend scan_next "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$scan_next ne [list "[$status_second getName]/SI"]} {
+  eco_fail "[$status_first getName] feeds [join $scan_next {, }], not only the SI of [$status_second getName]"
+}
+puts "eco2: 7 spare flops taken, the synchroniser pair [$status_first getName] -> [$status_second getName]"
 
-# Register the clamp event
-# The D nets of the 16 clamp bits carry the clamp of each sample, and the D net of the clamp valid flop carries
-# inv_valid with the core reset, so the event is their AND with the OR of the clamp bits.
-set event_location [beside $clamp_valid]
-set clamp_nets [lmap inst $clamp_bits {pin_net $inst D}]
-set or_low [add_cell OR5x1 eco2_clamp_or_0 [dict create A [lindex $clamp_nets 0] B [lindex $clamp_nets 1] \
-  C [lindex $clamp_nets 2] D [lindex $clamp_nets 3] E [lindex $clamp_nets 4]] [center [lrange $clamp_bits 0 4]]]
-set or_middle [add_cell OR5x1 eco2_clamp_or_1 [dict create A [lindex $clamp_nets 5] B [lindex $clamp_nets 6] \
-  C [lindex $clamp_nets 7] D [lindex $clamp_nets 8] E [lindex $clamp_nets 9]] [center [lrange $clamp_bits 5 9]]]
-set or_high [add_cell OR5x1 eco2_clamp_or_2 [dict create A [lindex $clamp_nets 10] B [lindex $clamp_nets 11] \
-  C [lindex $clamp_nets 12] D [lindex $clamp_nets 13] E [lindex $clamp_nets 14]] [center [lrange $clamp_bits 10 14]]]
-set any_clamp [add_cell OR4x1 eco2_clamp_any [dict create A $or_low B $or_middle C $or_high \
-  D [lindex $clamp_nets 15]] $event_location]
-set event_next [add_cell AND2x2 eco2_clamp_event_next [dict create A $any_clamp B [pin_net $clamp_valid D]] \
+# Register the clamp event from the clamp stage's registers
+# The clamp bit registers hold the clamp of each sample of a component, and the valid register is high for one
+# cycle after they load. Their flops drive QN only, so the OR of the bits is the NAND of their QN nets, and the
+# event is valid AND that OR AND the core reset released. The event comes one cycle after the clamp bits load.
+set event_location [center [list $clamp_valid]]
+set clamp_nets [lmap inst $clamp_bits {pin_net $inst QN}]
+set none_low [spare_cell AND5x1 eco2_clamp_none_0 [dict create A [lindex $clamp_nets 0] B [lindex $clamp_nets 1] \
+  C [lindex $clamp_nets 2] D [lindex $clamp_nets 3] E [lindex $clamp_nets 4]] $event_location]
+set none_middle [spare_cell AND5x1 eco2_clamp_none_1 [dict create A [lindex $clamp_nets 5] \
+  B [lindex $clamp_nets 6] C [lindex $clamp_nets 7] D [lindex $clamp_nets 8] E [lindex $clamp_nets 9]] \
   $event_location]
-move_pin [$clamp_event findITerm D] $event_next
+set none_high [spare_cell AND5x1 eco2_clamp_none_2 [dict create A [lindex $clamp_nets 10] \
+  B [lindex $clamp_nets 11] C [lindex $clamp_nets 12] D [lindex $clamp_nets 13] E [lindex $clamp_nets 14]] \
+  $event_location]
+set no_clamp [spare_cell AND4x1 eco2_clamp_none [dict create A $none_low B $none_middle C $none_high \
+  D [lindex $clamp_nets 15]] $event_location]
+set clamp_seen [spare_cell NOR2x1 eco2_clamp_seen [dict create A $no_clamp B [pin_net $clamp_valid QN]] \
+  $event_location]
+set event_next [spare_cell AND2x2 eco2_clamp_event_next [dict create A $clamp_seen \
+  B [tap $core_reset 0 $event_location]] $event_location]
+connect_d $clamp_event $event_next
+
+# Drive the event to the APB group
+# The event flop stands beside the clamp registers and the flag some 220 um away beside the APB registers.
+set event_far [spare_cell BUFx4f eco2_clamp_event_far [dict create A [pin_net $clamp_event QN]] $event_location]
 
 # Keep the flag in the core
 # The flag sets on an event, clears on the pulse and resets with the core.
 set flag_location [beside $clear_qp]
-set clear_value [add_cell INVx1 eco2_clear_clamp_value [dict create A [pin_net $clear_clamp QN]] $flag_location]
-set flag_kept [add_cell OA21x2 eco2_clamp_flag_kept [dict create A1 [pin_net $clamp_flag QN] A2 $clear_value \
-  B [pin_net $clamp_event QN]] $flag_location]
-set flag_next [add_cell NOR2x1 eco2_clamp_flag_next [dict create A $flag_kept \
+set clear_value [spare_cell INVx1 eco2_clear_clamp_value [dict create A [pin_net $clear_clamp QN]] $flag_location]
+set flag_kept [spare_cell OA21x2 eco2_clamp_flag_kept [dict create A1 [pin_net $clamp_flag QN] A2 $clear_value \
+  B $event_far] $flag_location]
+set flag_next [spare_cell NOR2x1 eco2_clamp_flag_next [dict create A $flag_kept \
   B [tap $core_reset 1 $flag_location]] $flag_location]
-move_pin [$clamp_flag findITerm D] $flag_next
+connect_d $clamp_flag $flag_next
 
 # Form the clear pulse
 # The D net of ack is the synchronised request with the core reset, so a capture is that net with ack low.
-set no_capture [add_cell NAND2x2 eco2_no_capture [dict create A [pin_net $ack D] B [pin_net $ack QN]] \
+set no_capture [spare_cell NAND2x2 eco2_no_capture [dict create A [pin_net $ack D] B [pin_net $ack QN]] \
   $flag_location]
-set clear_next [add_cell NOR2x1 eco2_clear_clamp_next [dict create A $no_capture B [pin_net $shadow_clamp QN]] \
+set clear_next [spare_cell NOR2x1 eco2_clear_clamp_next [dict create A $no_capture B [pin_net $shadow_clamp QN]] \
   $flag_location]
-move_pin [$clear_clamp findITerm D] $clear_next
+connect_d $clear_clamp $clear_next
 
 # Start a push on a pending clamp clear
 # The pending clamp clear joins pending_clear_qp in the terms of start_push. Each load of pending_clear_qp that
@@ -311,9 +361,9 @@ foreach entry [follow [pin_net $pending_qp QN] 1] {
     set location [center [list $load]]
     set pins [dict create A [pin_net $pending_qp QN] B [pin_net $pending_clamp QN]]
     if {$polarity} {
-      set term [add_cell AND2x2 eco2_push_clear_$push_terms $pins $location]
+      set term [spare_cell AND2x2 eco2_push_clear_$push_terms $pins $location]
     } else {
-      set term [add_cell NAND2x2 eco2_push_clear_$push_terms $pins $location]
+      set term [spare_cell NAND2x2 eco2_push_clear_$push_terms $pins $location]
     }
     move_pin $iterm $term
     incr push_terms
@@ -326,14 +376,14 @@ puts "eco2: start_push: $push_terms load of [register_name $pending_qp] takes th
 
 # Decode a write and a read of CLAMP_FLAG (0x014)
 set decode_location [center [list $pending_qp $read_data]]
-set address_high [add_cell OR5x1 eco2_address_high [dict create A [tap port:apb_paddr\[11\] 0 $decode_location] \
+set address_high [spare_cell OR5x1 eco2_address_high [dict create A [tap port:apb_paddr\[11\] 0 $decode_location] \
   B [tap port:apb_paddr\[10\] 0 $decode_location] C [tap port:apb_paddr\[9\] 0 $decode_location] \
   D [tap port:apb_paddr\[8\] 0 $decode_location] E [tap port:apb_paddr\[7\] 0 $decode_location]] $decode_location]
-set address_low [add_cell OR5x1 eco2_address_low [dict create A [tap port:apb_paddr\[6\] 0 $decode_location] \
+set address_low [spare_cell OR5x1 eco2_address_low [dict create A [tap port:apb_paddr\[6\] 0 $decode_location] \
   B [tap port:apb_paddr\[5\] 0 $decode_location] C [tap port:apb_paddr\[3\] 0 $decode_location] \
   D [tap port:apb_paddr\[1\] 0 $decode_location] E [tap port:apb_paddr\[0\] 0 $decode_location]] $decode_location]
-set address_zeros [add_cell NOR2x1 eco2_address_zeros [dict create A $address_high B $address_low] $decode_location]
-set clamp_address [add_cell AND4x1 eco2_clamp_address [dict create A $address_zeros \
+set address_zeros [spare_cell NOR2x1 eco2_address_zeros [dict create A $address_high B $address_low] $decode_location]
+set clamp_address [spare_cell AND4x1 eco2_clamp_address [dict create A $address_zeros \
   B [tap port:apb_paddr\[4\] 0 $decode_location] C [tap port:apb_paddr\[2\] 0 $decode_location] \
   D [tap $apb_reset 0 $decode_location]] $decode_location]
 
@@ -341,75 +391,47 @@ set clamp_address [add_cell AND4x1 eco2_clamp_address [dict create A $address_ze
 # A write of 1 sets it, and it holds until a push starts. A set pending clear always starts a push once no
 # transfer is in flight, so it holds exactly while req or ack_sync is high.
 set pending_location [beside $pending_qp]
-set clamp_write [add_cell AND5x1 eco2_clamp_write [dict create A $clamp_address \
+set clamp_write [spare_cell AND5x1 eco2_clamp_write [dict create A $clamp_address \
   B [tap port:apb_psel 0 $pending_location] C [tap port:apb_penable 0 $pending_location] \
   D [tap port:apb_pwrite 0 $pending_location] E [tap port:apb_pwdata\[0\] 0 $pending_location]] $pending_location]
-set idle [add_cell AND2x2 eco2_push_idle [dict create A [pin_net $req QN] B [tap $ack_sync 1 $pending_location]] \
+set idle [spare_cell AND2x2 eco2_push_idle [dict create A [pin_net $req QN] B [tap $ack_sync 1 $pending_location]] \
   $pending_location]
-set pending_held [add_cell NOR2x1 eco2_pending_clamp_held [dict create A [pin_net $pending_clamp QN] B $idle] \
+set pending_held [spare_cell NOR2x1 eco2_pending_clamp_held [dict create A [pin_net $pending_clamp QN] B $idle] \
   $pending_location]
-set pending_next [add_cell OA21x2 eco2_pending_clamp_next [dict create A1 $clamp_write A2 $pending_held \
+set pending_next [spare_cell OA21x2 eco2_pending_clamp_next [dict create A1 $clamp_write A2 $pending_held \
   B [tap $apb_reset 0 $pending_location]] $pending_location]
-move_pin [$pending_clamp findITerm D] $pending_next
+connect_d $pending_clamp $pending_next
 
 # Copy the pending clear into the shadow at a push
 # With no transfer in flight the D net of req is start_push, so the push is that net while idle.
 set shadow_location [beside $shadow_qp]
-set push [add_cell AND2x2 eco2_push [dict create A $idle B [pin_net $req D]] $shadow_location]
-set no_push [add_cell NAND2x2 eco2_no_push [dict create A $idle B [pin_net $req D]] $shadow_location]
-set shadow_inverted [add_cell AO22x1 eco2_shadow_clamp_inverted [dict create A1 $push \
+set push [spare_cell AND2x2 eco2_push [dict create A $idle B [pin_net $req D]] $shadow_location]
+set no_push [spare_cell NAND2x2 eco2_no_push [dict create A $idle B [pin_net $req D]] $shadow_location]
+set shadow_inverted [spare_cell AO22x1 eco2_shadow_clamp_inverted [dict create A1 $push \
   A2 [pin_net $pending_clamp QN] B1 $no_push B2 [pin_net $shadow_clamp QN]] $shadow_location]
-set shadow_next [add_cell NOR2x1 eco2_shadow_clamp_next [dict create A $shadow_inverted \
+set shadow_next [spare_cell NOR2x1 eco2_shadow_clamp_next [dict create A $shadow_inverted \
   B [tap $apb_reset 1 $shadow_location]] $shadow_location]
-move_pin [$shadow_clamp findITerm D] $shadow_next
+connect_d $shadow_clamp $shadow_next
 
 # Synchronise the flag into pclk as bit 3 of the status synchroniser
-set flag_value [add_cell INVx1 eco2_clamp_flag_value [dict create A [pin_net $clamp_flag QN]] [beside $clamp_flag]]
-move_pin [$status_first findITerm D] $flag_value
-set first_value [add_cell INVx1 eco2_status_stage_value [dict create A [pin_net $status_first QN]] \
+set flag_value [spare_cell INVx1 eco2_clamp_flag_value [dict create A [pin_net $clamp_flag QN]] [beside $clamp_flag]]
+connect_d $status_first $flag_value
+set first_value [spare_cell INVx1 eco2_status_stage_value [dict create A [pin_net $status_first QN]] \
   [beside $status_first]]
-move_pin [$status_second findITerm D] $first_value
+connect_d $status_second $first_value
 
 # Read the flag at bit 0 of CLAMP_FLAG
 # The read data register loads in the setup phase of a read, and the base reads 0 at this address, so the flag
 # is ORed into its D.
 set read_location [center [list $read_data]]
-set read_flag [add_cell NOR3x1 eco2_read_flag [dict create A [tap port:apb_penable 0 $read_location] \
+set read_flag [spare_cell NOR3x1 eco2_read_flag [dict create A [tap port:apb_penable 0 $read_location] \
   B [tap port:apb_pwrite 0 $read_location] C [pin_net $status_second QN]] $read_location]
 set read_old [pin_net $read_data D]
-set read_next [add_cell AO31x2 eco2_read_next [dict create A1 $clamp_address \
+set read_next [spare_cell AO31x2 eco2_read_next [dict create A1 $clamp_address \
   A2 [tap port:apb_psel 0 $read_location] A3 $read_flag B $read_old] $read_location]
 move_pin [$read_data findITerm D] $read_next
 
-# Stitch the new flops into the chains of their neighbours
-# The synchroniser stages go in together, first stage first, after a second stage, so no chain is parted from a
-# stage and none ends on a first stage.
-insert_in_chain $clamp_valid [list $clamp_event]
-insert_in_chain $clear_qp [list $clear_clamp $clamp_flag]
-insert_in_chain $pending_qp [list $pending_clamp]
-insert_in_chain $shadow_qp [list $shadow_clamp]
-insert_in_chain $status_high [list $status_first $status_second]
-
-# Destroy the wires of the changed nets
-# On a routed database a load moved to a new net keeps the old net's wire on its pin, which would short the two
-# nets, so every changed net is routed again.
-set destroyed 0
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {[missing $net] || [missing [$net getWire]]} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-
 # Report the change
-set by_master [dict create]
-foreach inst $added {
-  dict incr by_master [[$inst getMaster] getName]
-}
-puts "eco2: summary: [llength $added] cells added, [dict size $changed_nets] nets changed,\
- $destroyed wires destroyed"
-foreach master [lsort [dict keys $by_master]] {
-  puts [format "eco2:   added %-24s %3d" $master [dict get $by_master $master]]
-}
+puts "eco2: summary: [llength $used_spares] spare cells taken into use, [dict size $changed_nets] nets changed"
 set ::eco_changed_nets [dict keys $changed_nets]
-set ::eco_added_cells [lmap inst $added {$inst getName}]
+set ::eco_used_spares $used_spares

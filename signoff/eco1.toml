@@ -10,21 +10,22 @@ gds = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/6_final.gds"
 
 # Frozen objects
 # The start is the copy of the base's final database that the ECO stage starts from, so a later base run cannot
-# change what is compared.
-# The change order freezes the clock tree, macros, pins, grid and pass-through flops:
+# change what is compared. The change order is made in metal only:
+#   base_layers  every cell, fill included, with its master, place and orientation, so the macros and the
+#               pass-through flops keep their places too.
 #   clock_tree  every clock buffer and clock gate with its cell and place, and the clock driver of every flop and
-#               macro, so the clocks of the macros and the pass-through flops are covered.
+#               macro.
 #   ports, pins, pin_order, outline  the port list, the pin shapes, the order of the pins along each edge, and the
 #               die and core.
 #   layers      V7 to M9 hold only the power grid, because signals stop at M7. The rails on M1 and M2 and the straps
-#               on M5 to M7 share their layers with signal wires that the ECO reroutes, so they are not compared.
-# The places of the macros and the pass-through flops are not compared. The placement kind would also fail on every
-# removed cell and on every resized cell that legalisation moves, which the change order allows. The function of
-# the pass-through flops is proved by equiv against the resynthesised revision netlist.
+#               on M5 to M7 share their layers with the signal wires that the change reroutes, so they are not
+#               compared.
 [frozen]
 start = "build/vdcm_enc_eco1/results/asap7/vdcm_enc/base/5_3_fillcell.odb"
-keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
+except = ["chroma_sixth_strap_hi"]
+reason = "the spare high tie of the chroma offset strap, which the change order connects to the strap"
 
 # Macro access checks and the other base runs
 [[extra_bench]]
