@@ -375,6 +375,16 @@ The gated registers are then unclocked in shift unless you remove the ``when`` c
 ``combinational_fall`` arc of the gate in a copy of the Liberty, as ``make views`` and the sign-off do.
 
 The ECO revisions keep the ports, the pins, the clock tree, the grid and the pass-through flops of the base, and
-their views differ from the base only inside the outline. The constraints are the same in all revisions. The
+their views differ from the base only inside the outline.
+
+From release 1.1 on, both change orders are made in metal only on the base's layout. Every cell of the base,
+fill and spare cells included, keeps its master, place and orientation in both revisions, so the base masks
+of the transistor, implant and contact layers serve all three. A change order may change the signal wires and
+vias from M1 to M7 (V1 to V7 between them), and the run record of each revision lists the layers that it
+changed. M8 and M9 and the power grid do not change. The base carries 347 spare cells in 33 groups (beside the
+clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic), each group with
+its own tie cell. Their 35 spare flops are in the scan chains and on the free clock trees, so a change order
+that uses them changes neither the chains nor the clock tree. The spare cells load the clock and scan paths of
+the base like other flops and are otherwise quiet. The constraints are the same in all revisions. The
 measured latencies and the timing models come from the layout of each revision, and you must use the set of the
 revision that you integrate.

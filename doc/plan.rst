@@ -1016,15 +1016,15 @@ database at SS and FF. With nothing missed it writes the database unchanged. Oth
 analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs setup and hold where they miss, and
 legalises with every unchanged cell locked and the placement stage's free site beside each cell. The base is
 repaired to 25 ps of setup and 15 ps of hold, because in run r21 the new route after a repair to 5 ps moved the
-repaired paths by 22 ps of setup and 10 ps of hold. A change order repairs to 5 ps, since every cell that it
-touches counts against its limit. In run r25 the stage read -76.7 ps of setup and -9.3 ps of hold in the
+repaired paths by 22 ps of setup and 10 ps of hold. In run r25 the stage read -76.7 ps of setup and -9.3 ps of hold in the
 sign-off's extraction, and resized 134 cells and added 9 buffers and 1,719 hold buffers (2,034 cells new, moved
 or resized) to reach +25.2 ps and +15.0 ps. After the full route the flow's extraction read -25.2 ps and
 +12.5 ps.
 
 It then updates the global route of the nets on new, moved or resized cells, destroys every signal wire and
-routes the whole design again from the kept guides. The final stage reads its result. The same stage applies a
-change order when ``ECO_SCRIPT`` names its netlist script.
+routes the whole design again from the kept guides. The final stage reads its result. In release 1.0 the same
+stage applied the change orders. From release 1.1 on they are made in metal only by ``flow/eco_metal.tcl`` (see
+Spare cells), which repairs nothing and routes only the changed nets.
 
 The full route is deliberate. On a database that already holds routing, the detailed router's incremental passes
 visit every worker tile of the die all the same, and in runs r18 and r19a the first two took 31 minutes and
@@ -1037,12 +1037,8 @@ A last stage swaps cells on the paths that still miss setup after the route to t
 repair stage's extraction. The R, L and SL flavours of an ASAP7 cell share one layout apart from the implant
 layers, so the swap needs no routing, and a round that costs hold is taken back. Registers and clock cells keep
 their flavour in the setup rounds. In run r25 it swapped 50 cells and took setup in the flow's extraction from
--25.2 ps to +8.1 ps. In a change order the stage also swaps the driver of every pin within 20 ps of the 320 ps
-slew limit to SLVT, registers included, because the change order's full route lengthens wires after its repair.
-Clock gates and pass-through flops keep their flavour, and the batch is taken back if it costs hold. In run r26
-the step left registers out, and a scan flop's QN net read 322.2 ps at SS. With the register swap the same
-net read 281.7 ps, and run r28 signed off with 297.1 ps at worst. The base skips this step, so that its
-signed-off database is rebuilt unchanged.
+-25.2 ps to +8.1 ps. In release 1.0 the change orders also ran this stage, with a step that swapped the drivers
+of pins near the slew limit (runs r26 and r28). A metal-only change order swaps nothing, so the step is gone.
 
 The stage writes its database before it extracts the repaired wires for its own report, because extraction
 rewrites the wires of every net and drops the detailed router's patch shapes. In run r12 the database was

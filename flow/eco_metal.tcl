@@ -84,10 +84,31 @@ if {[llength $differences]} {
 }
 puts "eco_metal: every cell keeps its master, place and orientation"
 
+# Take the fill out for the route, noting each filler to put it back exactly
+# The routing stage routed without fill. In a trial of eco1 on run r31's routed layout with the fill in place, the
+# router's first pass found 240 markers while routing the one changed net, so the route here sees what it saw.
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+}
+remove_fillers
+
+# Add the nets whose pins lost their access points in an earlier attempt (see the route below)
+set access_nets {}
+set access_file $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
+if {[file exists $access_file]} {
+  set stream [open $access_file]
+  set access_nets [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+
 # Destroy the wires of the changed nets
 set old_layers {}
 set rerouted {}
-foreach name [lsort -unique $::eco_changed_nets] {
+foreach name [lsort -unique [concat $::eco_changed_nets $access_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   lappend old_layers {*}[wire_layers $net]
@@ -110,7 +131,35 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5] $route_args]
-detailed_route {*}$route_args
+
+# Note the nets of pins that lose their access points, and stop for another attempt
+# The router reworks every tile of a routed database, and in the trial on run r31's layout it stopped on the scan
+# enable pin of an untouched register. Its net is then routed again too, and the Makefile runs the stage again.
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set nets {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_metal: no instance for pin $pin"
+    }
+    lappend nets [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+  }
+  if {![llength $nets]} {
+    error $message
+  }
+  set stream [open $access_file a]
+  puts $stream [join $nets "\n"]
+  close $stream
+  puts "eco_metal: access retry: [llength $nets] nets without pin access ([join $nets { }]) listed for the next attempt"
+  exit 1
+}
 if {![design_is_routed]} {
   error "eco_metal: the changed design has unrouted nets"
 }
@@ -128,6 +177,17 @@ set changed_layers [lsort -unique [concat $old_layers $new_layers]]
 puts $out "== [llength $rerouted] nets rerouted, layers changed: [join $changed_layers { }]"
 close $out
 puts "eco_metal: [llength $rerouted] nets rerouted, layers changed: [join $changed_layers { }]"
+
+# Put the fill back as it was
+foreach filler $fillers {
+  lassign $filler name master x y orient status
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
+puts "eco_metal: [llength $fillers] fill cells put back"
 
 # Check the cells again after routing
 if {[cell_table] ne $before} {

@@ -88,9 +88,17 @@ $(STAMPS)/eco_stage.hash: $(STAMPS)/eco_start.done FORCE
 	$(call update_hash,$(STAMPS)/eco_start.hash eco/$(REVISION).tcl eco/eco_common.tcl flow/eco_metal.tcl flow/layer_rc.tcl)
 
 $(STAMPS)/eco_stage.done: $(STAMPS)/eco_stage.hash
-	rm -f $(RESULTS)/5_route.odb $(LOGS)/5_4_eco.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl
-	@grep -q '^eco_metal: written' $(LOGS)/5_4_eco.log || { echo "$(REVISION): the ECO stage did not finish"; exit 1; }
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_access_nets.txt
+	@# Run again while the route stops on pins that lost their access points, as the repair stage does.
+	for attempt in 1 2 3 4; do \
+	  rm -f $(LOGS)/5_4_eco.log; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SCRIPT=$(CURDIR)/eco/$(REVISION).tcl; \
+	  grep -q '^eco_metal: written' $(LOGS)/5_4_eco.log && break; \
+	  grep -q '^eco_metal: access retry' $(LOGS)/5_4_eco.log || { echo "$(REVISION): the ECO stage did not finish"; exit 1; }; \
+	  cp $(LOGS)/5_4_eco.log $(LOGS)/5_4_eco_attempt$$attempt.log; \
+	done; \
+	grep -q '^eco_metal: written' $(LOGS)/5_4_eco.log || { echo "$(REVISION): the ECO stage did not finish"; exit 1; }
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
 	@touch $@
 revision-eco: $(STAMPS)/eco_stage.done
