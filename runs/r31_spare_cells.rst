@@ -105,3 +105,21 @@ stage now takes the fill out before the route, notes every filler and puts it ba
 orientation, and checks the cells again. A pin that loses its access points has its net listed and rerouted in
 another attempt, up to four, as in the repair stage. Whether these two changes let the change order route
 cleanly was not tried before the end of this session.
+
+eco2 with the event from the clamp registers
+--------------------------------------------
+
+``eco/eco2.patch`` now registers the clamp event from the clamp bit registers, a cycle after they load. The
+eco2 bench ran on that RTL (``eco/run_tb.sh eco2 eco_clamp_flag eco_clamp_clear eco_reset_core eco_reset_apb
+clamp_row0``) and passed all five runs. The netlist script ``eco/eco2.tcl`` was tried on the placed database of
+run r31, not on a routed one: it took 7 spare flops and 29 spare gates, all from the clamp and APB groups but
+one NOR2x1 from the nearest grid group, 58 um away, because the APB group's four NOR2x1 were used first. The
+synchroniser pair ``spare_apb_0_4`` and ``spare_apb_0_5`` passed the script's check that the first stage feeds
+only the second stage's SI. Neither change order has been routed or signed off yet.
+
+Not finished
+------------
+
+The repair stage's full route ran about 31 minutes a pass (20,530 markers after the first pass and 2,815 after
+the second), so run r31 had not reached its final database when the session's time for runs ended. Its sign-off,
+the release runs and the metal-only builds of eco1 and eco2 are still to come.

@@ -24,6 +24,15 @@ and both keep the clock tree, pins and outline of the base. eco1 alone also pass
 969e84e). Run r29, the first eco2 build, failed the port buffer item, because its netlist script tapped 16 APB
 inputs ahead of their input buffers. `make views` built and checked the views of both revisions.
 
+Release 1.1 is in progress and is not signed off. It puts 347 spare cells in 33 groups into the base (beside the
+clamp stage, the APB registers and each quantizer lane, and on a grid over the logic), builds the eco1 offset
+select into the base behind a tie cell, and makes both change orders in metal only: the same cells in the same
+places, fill included, with only metal and via layers changed (see Spare cells in the plan). Run r31 built the
+1.1 base from synthesis at commit c9148b5. Its placed database passed structure, equiv, rtl, crossings, gatesim
+and the bench, and `make check-scan` shifted 16 chains of 10,736 flops. The run then reached the routed repair
+stage, whose full route had not finished when this was written, so the 1.1 base has no sign-off yet and eco1
+and eco2 of 1.1 have not been built. The table below is release 1.0's, which stays buildable from commit 8089039.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
@@ -116,7 +125,13 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   minutes), because its incremental detailed route visited every tile of the die in each pass and kept 326 to 334
   M1 spacing markers through two passes (runs r18 and r19a), for a cause that was not found. The new route moves
   repaired paths by up to 22 ps of setup and 10 ps of hold (run r21), so the base is repaired to 25 ps and 15 ps,
-  while a change order keeps 5 ps so that its repair touches few cells.
+  In release 1.0 a change order kept 5 ps so that its repair touched few cells. From release 1.1 on a change
+  order repairs nothing and routes only its changed nets, but the router's first pass still visits every tile
+  (about 20 minutes and 33 GB on run r31's layout), and a trial met 240 markers and a lost access point with
+  the fill in place (see runs/r31_spare_cells.rst). The stage now routes without fill and puts it back, which
+  was not yet tried.
+- On this machine the full route of the 1.1 repair stage took about 31 minutes a pass (run r31), some twice as
+  long as the whole route of run r25, so `make signoff` for 1.1 takes longer than the six hours of 1.0.
 - The clock tree script's latency estimate reads the south-channel leaves of the second pass-through stage 30 to
   43 ps after the mean, while a separate openroad session on the same tree database, with the same placement
   estimate, reads them 48 to 67 ps after it. The cause was not found, so the script's threshold for driving a leaf
