@@ -166,3 +166,8 @@ lassign [$low_tie getLocation] x y
 $high_tie setLocation [expr {$x + [[$low_tie getMaster] getWidth]}] $y
 $high_tie setPlacementStatus PLACED
 puts "spare_cells: [$high_tie getName] placed beside [$low_tie getName]"
+
+# Connect the supply pins of the new cells
+# Run r31 left the supply pins of 347 cells added after the grid stage on no net, and the sign-off's grid check
+# failed on 694 pins. The grid stage's connection rules are kept in the database.
+global_connect

@@ -117,9 +117,31 @@ one NOR2x1 from the nearest grid group, 58 um away, because the APB group's four
 synchroniser pair ``spare_apb_0_4`` and ``spare_apb_0_5`` passed the script's check that the first stage feeds
 only the second stage's SI. Neither change order has been routed or signed off yet.
 
+Route, repair and first sign-off
+--------------------------------
+
+The repair stage's full route took about 31 minutes a pass and reached 0 markers after seven passes. In the
+flow's extraction, with the strap parted, the route left -15.7 ps of setup and +1.6 ps of hold, and the Vt swap
+stage swapped 76 cells to reach +5.6 ps and +1.6 ps. ``make check-scan check-vt`` on the final database passed
+(16 chains, 10,736 flops; 10.80% SLVT of 91,101 cells).
+
+The recorded sign-off (``signoff run signoff/vdcm_enc.toml --out build/signoff/vdcm_enc -j 8 --record`` at
+commit ee0f052) was still running when the session's time for runs ended. Of its finished checks, slack,
+electrical, corners, parasitics, equiv, structure, crossings, bench, coverage, lvs, placement, macros, size and
+design passed, and one failed:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 395 s
+           fail pins: 694 supply pins are on no net of their kind (global_connect ties cells that were added
+           late): chroma_sixth_strap_hi/VDD, chroma_sixth_strap_hi/VSS, chroma_sixth_strap_lo/VDD, ...
+
+The cells that the placement hook adds after the grid stage never had their supply pins connected.
+``flow/spare_cells.tcl`` now ends with ``global_connect``, whose rules the grid stage keeps in the database. The
+fix reruns the base from placement, which was not done in this session, so run r31 is not signed off.
+
 Not finished
 ------------
 
-The repair stage's full route ran about 31 minutes a pass (20,530 markers after the first pass and 2,815 after
-the second), so run r31 had not reached its final database when the session's time for runs ended. Its sign-off,
-the release runs and the metal-only builds of eco1 and eco2 are still to come.
+The rebuild with the supply fix, its sign-off and release runs, and the metal-only builds of eco1 and eco2 are
+still to come.

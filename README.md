@@ -29,9 +29,10 @@ clamp stage, the APB registers and each quantizer lane, and on a grid over the l
 select into the base behind a tie cell, and makes both change orders in metal only: the same cells in the same
 places, fill included, with only metal and via layers changed (see Spare cells in the plan). Run r31 built the
 1.1 base from synthesis at commit c9148b5. Its placed database passed structure, equiv, rtl, crossings, gatesim
-and the bench, and `make check-scan` shifted 16 chains of 10,736 flops. The run then reached the routed repair
-stage, whose full route had not finished when this was written, so the 1.1 base has no sign-off yet and eco1
-and eco2 of 1.1 have not been built. The table below is release 1.0's, which stays buildable from commit 8089039.
+and the bench, and `make check-scan` shifted 16 chains of 10,736 flops. Its final database passed slack,
+electrical, equiv, LVS and the other checks that finished, but failed the grid check, because the supply pins of
+the cells added after the grid stage were left unconnected. The placement hook now connects them, and the base
+must be rebuilt from placement and signed off. eco1 and eco2 of 1.1 have not been built. The table below is release 1.0's, which stays buildable from commit 8089039.
 
 ## Targets and results
 
