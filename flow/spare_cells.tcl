@@ -169,5 +169,21 @@ puts "spare_cells: [$high_tie getName] placed beside [$low_tie getName]"
 
 # Connect the supply pins of the new cells
 # Run r31 left the supply pins of 347 cells added after the grid stage on no net, and the sign-off's grid check
-# failed on 694 pins. The grid stage's connection rules are kept in the database.
-global_connect
+# failed on 694 pins. global_connect skips cells marked do-not-touch, so each mark is lifted for the connection.
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+set supplied 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_|chroma_sixth_strap_)} [$inst getName]]} continue
+  set marked [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER {$iterm connect $power}
+      GROUND {$iterm connect $ground}
+    }
+  }
+  $inst setDoNotTouch $marked
+  incr supplied
+}
+puts "spare_cells: supply pins of $supplied cells connected"

@@ -136,8 +136,10 @@ design passed, and one failed:
            fail pins: 694 supply pins are on no net of their kind (global_connect ties cells that were added
            late): chroma_sixth_strap_hi/VDD, chroma_sixth_strap_hi/VSS, chroma_sixth_strap_lo/VDD, ...
 
-The cells that the placement hook adds after the grid stage never had their supply pins connected.
-``flow/spare_cells.tcl`` now ends with ``global_connect``, whose rules the grid stage keeps in the database. The
+The 347 failing cells are the spare gates, buffers and ties and the two strap ties, the cells that are marked
+do-not-touch. ``global_connect`` skips a marked cell (ODB-0383), so their supply pins never reached a net, while
+the 35 unmarked spare flops were connected. ``flow/spare_cells.tcl`` now lifts each mark, connects VDD and VSS
+and marks the cell again. On run r31's placed database that left none of the 382 new cells unconnected. The
 fix reruns the base from placement, which was not done in this session, so run r31 is not signed off.
 
 Not finished
