@@ -119,13 +119,28 @@ foreach name [lsort -unique [concat $::eco_changed_nets $access_nets]] {
 puts "eco_metal: wires of [llength $rerouted] changed nets destroyed"
 global_route -end_incremental
 
-# Route the changed nets with the detailed route stage's options, in two passes
-# Every other net keeps its wire, so the router works only where a changed net has no route. On the base's
-# reloaded wires it also finds markers that no pass removes: on run r32's layout both passes of eco1 ended with
-# the same 425 M1 and M2 spacing markers, nearly all between a supply rail and a clock net, whose non-default
-# rule the router applies at their pins. The sign-off's routing check holds those nets to the LEF's spacing, so
-# the route stops after its second pass and the sign-off judges the layout.
-route_or_list_access eco_metal [concat [route_options 0] -droute_end_iter 1]
+# Lift the clock nets' non-default rule for the route
+# On the reloaded base wires the router applies the rule's double spacing at the clock pins that the base route
+# reached under the LEF rule. On run r32's layout that gave 425 M1 and M2 spacing markers against the supply rails
+# that no pass removed, and every pass reworked each tile that held one, about 16 minutes a pass. Without the rule
+# the router works only where a changed net needs it. New wires then keep the LEF spacing to clock wires, which is
+# the spacing that the sign-off holds those nets to, and the rule goes back on the same nets after the route.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco_metal: non-default rule lifted from [expr {[llength $rule_nets] / 2}] nets for the route"
+
+# Route the changed nets with the detailed route stage's options
+# Every other net keeps its wire, so the router works only where a changed net has no route.
+route_or_list_access eco_metal [route_options 0]
+foreach {net rule} $rule_nets {
+  $net setNonDefaultRule $rule
+}
 if {![design_is_routed]} {
   error "eco_metal: the changed design has unrouted nets"
 }
