@@ -119,27 +119,30 @@ foreach name [lsort -unique [concat $::eco_changed_nets $access_nets]] {
 puts "eco_metal: wires of [llength $rerouted] changed nets destroyed"
 global_route -end_incremental
 
-# Lift the clock nets' non-default rule for the route
-# On the reloaded base wires the router applies the rule's double spacing at the clock pins that the base route
+# Give the clock nets' non-default rules the LEF spacing for the route
+# On the reloaded base wires the router applies a rule's double spacing at the clock pins that the base route
 # reached under the LEF rule. On run r32's layout that gave 425 M1 and M2 spacing markers against the supply rails
-# that no pass removed, and every pass reworked each tile that held one, about 16 minutes a pass. Without the rule
-# the router works only where a changed net needs it. New wires then keep the LEF spacing to clock wires, which is
-# the spacing that the sign-off holds those nets to, and the rule goes back on the same nets after the route.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets $net $rule
-    $net setNonDefaultRule NULL
+# that no pass removed, and every pass reworked each tile that held one, about 16 minutes a pass. With the LEF
+# spacing the router works only where a changed net needs it, and new wires keep the spacing to clock wires that
+# the sign-off holds those nets to. The rules stay on their nets, so the router writes the clock wires back under
+# them, and their spacing is set back after the route.
+set rule_spacings {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    lappend rule_spacings $layer_rule [$layer_rule getSpacing]
+    $layer_rule setSpacing [$layer getSpacing]
   }
 }
-puts "eco_metal: non-default rule lifted from [expr {[llength $rule_nets] / 2}] nets for the route"
+puts "eco_metal: [expr {[llength $rule_spacings] / 2}] layer rules of the non-default rules at the LEF spacing for the route"
 
 # Route the changed nets with the detailed route stage's options
 # Every other net keeps its wire, so the router works only where a changed net has no route.
 route_or_list_access eco_metal [route_options 0]
-foreach {net rule} $rule_nets {
-  $net setNonDefaultRule $rule
+foreach {layer_rule spacing} $rule_spacings {
+  $layer_rule setSpacing $spacing
 }
 if {![design_is_routed]} {
   error "eco_metal: the changed design has unrouted nets"
