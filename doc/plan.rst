@@ -1382,12 +1382,23 @@ Change order route
 ------------------
 
 ``flow/eco_metal.tcl`` destroys the wires of the changed nets only and routes them with the fill taken out,
-then puts every filler back with its master, place and orientation. The detailed router visits every tile of
-the die in each pass (about 16 minutes at 33 GB), and on the reloaded wires of the base it finds M1 and M2
-spacing markers between the supply rails and the clock nets that carry the clock tree's non-default rule. No
-pass removes them (425 in both passes of ``eco1`` in run r33), so the stage stops after two passes and the
-sign-off's routing check, which holds those nets to the LEF's spacing, judges the layout. In run r33 the router
-also rerouted 95 nets of those markers in place (96 rerouted in all, 1.2 um more wire).
+then puts every filler back with its master, place and orientation. The router's first pass visits every tile
+of the die, and later passes visit only the tiles that hold a marker, so the route stops as soon as the changed
+nets are clean.
+
+The clock nets carry the clock tree's non-default rule, which doubles the spacing on every layer. The base route
+reaches the clock pins with segments under the LEF rule, but the router reads the reloaded wires under the net's
+rule and marks the pin segments against the supply rails. In runs r33 and r34 that gave 425 M1 and M2 spacing
+markers that no pass removed, so each pass reworked tiles all over the die (16 minutes and 33 GB a pass) and
+the stage stopped after two passes with real markers left at eco2's changed nets. The stage now gives every
+layer of those rules the LEF spacing for the route and sets the rules back afterwards. The routing check of the
+sign-off holds the clock nets to the LEF spacing in any case, and new wires keep at least that spacing to the
+clock wires. In run r37 eco1 then routed with no marker in one pass of 4.6 minutes at 17 GB, and in run r38
+eco2's 88 nets routed clean in four passes and 9.8 minutes.
+
+The router writes back every net of a tile that it routes. The clock nets keep their rule and their segments,
+and only the mark of the segments at their pins changes (676 segments marked as under the LEF rule against
+2,047 in the base, the same in runs r33 and r37), which the sign-off does not count as a reroute.
 
 The ``[frozen]`` table of a change order keeps ``base_layers`` with the clock tree, ports, pins, pin order and
 outline, and has no ``except`` entry. A spare cell taken into use keeps its master and place, so no kept item
