@@ -380,8 +380,8 @@ their views differ from the base only inside the outline.
 From release 1.1 on, both change orders are made in metal only on the base's layout. Every cell of the base,
 fill and spare cells included, keeps its master, place and orientation in both revisions, so the base masks
 of the transistor, implant and contact layers serve all three. A change order may change the signal wires and
-vias from M1 to M7 (V1 to V7 between them), and the run record of each revision lists the layers that it
-changed. M8 and M9 and the power grid do not change. The base carries 347 spare cells in 33 groups (beside the
+vias from M1 to M7 (V1 to V6 between them). In release 1.1 eco1 changes M1 to M4 and V1 to V3, and eco2 changes
+M1 to M6 and V1 to V5. V7, M8 and M9 and the power grid do not change. The base carries 347 spare cells in 33 groups (beside the
 clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic), each group with
 its own tie cell. Their 35 spare flops are in the scan chains and on the free clock trees, so a change order
 that uses them changes neither the chains nor the clock tree. The spare cells load the clock and scan paths of

@@ -116,7 +116,7 @@ def main():
     # A metal-only change keeps every cell, so its cells are those that it connects anew: spare cells brought into
     # use and base cells with a pin on another net.
     rewired = rewired_cells(read_netlist(arguments.start), read_netlist(arguments.final))
-    spares = [name for name in rewired if re.match(r"\\?(spare_|chroma_sixth_strap_)", name)]
+    spares = [name for name in rewired if re.match(r"\\?(spare_|chroma_sixth_strap_hi)", name)]
     print(f"  {'spares used':<14} {len(spares)}")
     print(f"  {'base rewired':<14} {len(rewired) - len(spares)}")
     for name in rewired:

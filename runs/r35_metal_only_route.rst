@@ -3,8 +3,8 @@ Runs r35 to r38, the metal-only route without the clock rule's markers
 
 Runs r33 and r34 routed the change orders with two passes of the detailed router, because 425 markers on the
 clock nets never cleared (see runs/r33_metal_only_eco.rst). eco2's 84 new nets needed more passes than that.
-These four runs change how ``flow/eco_metal.tcl`` routes, and rebuild eco1 and eco2 on run r32's base each
-time, eco2 on eco1's final database.
+These four runs change how ``flow/eco_metal.tcl`` routes, and rebuild eco1 and eco2 on run r32's base each time,
+eco2 on eco1's final database.
 
 Cause of the clock markers
 --------------------------
@@ -19,16 +19,17 @@ pins are marked ``TAPER``, under the LEF rule, which is how the base route reach
          NEW M2 TAPER ( 6885 8451 ) ( 6996 * )
          NEW M1 TAPER ( 6885 8451 ) VIA12
 
-The router does not keep that mark when it reads a routed database, so it checks the pin segments at the
-rule's spacing and marks them against the supply rails. No pass can remove a marker between a rail and a clock
-wire that it must not move, and every later pass reworks each tile that holds one.
+The router evidently does not keep that mark when it reads a routed database, since after every metal-only route
+only 676 of the 2,047 marks are left. It then checks the pin segments at the rule's spacing and marks them
+against the supply rails. No pass removed those markers, and every pass after the first reworks each tile that
+holds one.
 
 Run r35, eco1 with the rule lifted
 ----------------------------------
 
 The first fix took the rule off the 130 nets for the route and put it back afterwards, and the route ran until
-no marker was left instead of stopping after two passes. eco1's route ended with no marker after its first
-pass, in 10.0 minutes at 32.7 GB (32 minutes for two passes in run r33). The recorded sign-off (commit f204093)
+no marker was left instead of stopping after two passes. eco1's route ended with no marker after its first pass,
+in 10.0 minutes at 32.7 GB (32 minutes for two passes in run r33). The recorded sign-off (commit f204093)
 passed, 29 checks, with every frozen item at 0 changes, setup +5.6 ps and hold +1.5 ps. It counted
 ``nets_rerouted`` = 130. The router had written every clock net back as a net without a rule, so with the rule
 restored each of their segments read ``TAPER`` in the DEF (5,303 marks against 2,047). A script over the
@@ -38,8 +39,8 @@ Run r36, eco2 on run r35
 ------------------------
 
 eco2 took 38 spare cells and changed 88 nets, with the event net now relayed by ``spare_grid_4_7_BUFx4f`` and
-``spare_grid_2_7_BUFx4f`` (39.8 and 47.7 um from the third points). The router's passes counted 248, 15, 17
-and 0 markers, in 17.6 minutes:
+``spare_grid_2_7_BUFx4f`` (39.8 and 47.7 um from the third points). The router's passes counted 248, 15, 17 and
+0 markers, in 17.6 minutes:
 
 .. code-block:: text
 
@@ -51,21 +52,21 @@ and 0 markers, in 17.6 minutes:
 
 Its sign-off (commit f204093, ``--record``) passed every item that had failed in run r34: routing, LVS,
 electrical and crossings. It ended ``SIGNOFF FAIL`` only because the four rows of ``signoff/pending`` now had
-nothing under them ("nothing fails under the pending row ...: remove the row"), and the rows were removed.
-Setup was +5.3 ps, hold +1.5 ps and the worst slew 318.8 ps at ``_113006_/A``, as in the base. In run r34 the
-long event net had run beside that pin's net and raised it to 329.0 ps. The sign-off's SPEF of run r34 showed
-1.18 fF of coupling from ``eco2_clamp_event_far`` to ``seg_pixels[99]``, whose driver is an INVx1.
+nothing under them ("nothing fails under the pending row ...: remove the row"), and the rows were removed. Setup
+was +5.3 ps, hold +1.5 ps and the worst slew 318.8 ps at ``_113006_/A``, as in the base. In run r34 the long
+event net had run beside that pin's net and raised it to 329.0 ps. The sign-off's SPEF of run r34 showed 1.18 fF
+of coupling from ``eco2_clamp_event_far`` to ``seg_pixels[99]``, whose driver is an INVx1.
 
 Runs r37 and r38, the rules at the LEF spacing
 ----------------------------------------------
 
-The stage now keeps the rules on their nets and sets the spacing of each of their 610 layer rules to the
-layer's LEF spacing for the route, and back afterwards. The clock nets then keep their rule in the router, so
-their segments are written back under it. eco1's route (run r37) ended with no marker after one pass in 4.6
-minutes at 17.0 GB, and eco2's (run r38) counted 248, 18, 17 and 0 markers in 9.8 minutes at 17.1 GB. The
-final DEF of run r37 holds 676 ``TAPER`` marks, the number that run r33 left after its two passes under the
-doubled rule. The marks at the clock pins are therefore lost in every metal-only route, whatever the rule's
-spacing, and the segments stay the same.
+The stage now keeps the rules on their nets and sets the spacing of each of their 610 layer rules to the layer's
+LEF spacing for the route, and back afterwards. The clock nets then keep their rule in the router, so their
+segments are written back under it. eco1's route (run r37) ended with no marker after one pass in 4.6 minutes at
+17.0 GB, and eco2's (run r38) counted 248, 18, 17 and 0 markers in 9.8 minutes at 17.1 GB. The final DEF of run
+r37 holds 676 ``TAPER`` marks, the number that run r33 left after its two passes under the doubled rule. The
+marks at the clock pins are therefore lost in every metal-only route, whatever the rule's spacing, and the
+segments stay the same.
 
 Both recorded sign-offs passed (``signoff run signoff/vdcm_enc.toml -D revision=eco1 -j 7 --record``, and the
 same for eco2, at commit cd57a6c):
@@ -91,15 +92,17 @@ Wire length (um)                671,091        671,091        672,279        672
 =============================== ============== ============== ============== ==============
 
 eco1 gives the same figures as in run r33, since its one net routes the same way. In run r33 the 95 rerouted
-nets beyond the strap were taken to be the marker nets, ripped up and routed in place. Run r37 had no marker
-and counted the same 96, and a script over its start and final DEFs found the geometry of the strap alone
-changed and the ``TAPER`` marks of 130 clock nets, so the count rests on those marks. eco2 counts its 88 changed
-nets and 6 more, which were not identified. In run r34 the count was the 84 changed nets alone, because
-its start, run r33, had already lost the marks. Its touched cells are the 38 spare cells taken into use and 2 base cells
-with a moved input, the read data flop ``u_apb_regs.apb_prdata[0]`` and the load of ``pending_clear_qp`` in
-the push start, ``_131696_`` (``eco/touched_cells.py``). ``make check-scan check-vt`` passed on both databases (16 chains, 10,736
-flops; 10.80% SLVT). The worst hold at SS was +3.1 ps, IR drop 2.58% on VSS and 1.32% on VDD, power 75.04 mW
-for eco2, and mutants 29 of 30 and 18 of 20 in control.
+nets beyond the strap were taken to be the marker nets, ripped up and routed in place. Run r37 had no marker and
+counted the same 96, and a script over its start and final DEFs found the geometry of the strap alone changed
+and the ``TAPER`` marks of 130 clock nets, so the count rests on those marks. eco2 counts its 88 changed nets
+and 6 more, which were not identified. In run r34 the count was the 84 changed nets alone, because its start,
+run r33, had already lost the marks. Its touched cells are the 38 spare cells taken into use and 2 base cells
+with a moved input, the read data flop ``u_apb_regs.apb_prdata[0]`` and the load of ``pending_clear_qp`` in the
+push start, ``_131696_`` (``eco/touched_cells.py``). ``make check-scan check-vt`` passed on both databases (16
+chains, 10,736 flops; 10.80% SLVT). ``eco/touched_cells.py`` now files eco1's low strap tie, a base cell, under
+the base cells rewired (1 spare cell used and 1 base cell rewired), with the same total. The worst hold at SS
+was +3.1 ps, IR drop 2.58% on VSS and 1.32% on VDD, power 75.04 mW for eco2, and mutants 29 of 30 and 18 of 20
+in control.
 
 Not run
 -------

@@ -37,3 +37,7 @@ r31,full RTL with spare cells and the chroma offset select (c9148b5),6_final; si
 r32,full RTL with spare cells and the supply connection of marked cells (151e9b7),6_final; recorded sign-off PASS at 3546291 and release run PASS at d04048b,0.005565,0,0.001555,0,0,11721.9,r32_base_signoff.rst
 r33,eco1 in metal only on the r32 final database (eco_metal two passes d04048b),6_final; recorded sign-off PASS at 91c4756 (4 cells touched; 96 nets rerouted),0.005541,0,0.001547,0,0,11721.9,r33_metal_only_eco.rst
 r34,eco2 in metal only on the r33 final database (36 spare cells; eco_metal two passes d04048b),6_final; exploratory sign-off fails routing and LVS (5 shorts) electrical (one long net) and crossings (one unlisted); slack frozen equiv rtl pass,,,,0,15,,r33_metal_only_eco.rst
+r35,eco1 in metal only on the r32 final database (clock rules lifted for the route f204093),6_final; recorded sign-off PASS at f204093 (130 nets counted rerouted: clock segments marked TAPER); superseded by r37,0.005611,0,0.001545,0,0,11721.9,r35_metal_only_route.rst
+r36,eco2 in metal only on the r35 final database (38 spare cells; relayed event net f204093),6_final; sign-off at f204093 passes every item and fails only on four pending rows with nothing under them,0.00534,0,0.001547,0,0,11721.9,r35_metal_only_route.rst
+r37,eco1 in metal only on the r32 final database (clock rules at the LEF spacing for the route cd57a6c),6_final; recorded sign-off PASS at cd57a6c (4 cells touched),0.005541,0,0.001547,0,0,11721.9,r35_metal_only_route.rst
+r38,eco2 in metal only on the r37 final database (38 spare cells cd57a6c),6_final; recorded sign-off PASS at cd57a6c (40 cells touched),0.00527,0,0.001549,0,0,11721.9,r35_metal_only_route.rst
