@@ -104,8 +104,24 @@ the base cells rewired (1 spare cell used and 1 base cell rewired), with the sam
 was +3.1 ps, IR drop 2.58% on VSS and 1.32% on VDD, power 75.04 mW for eco2, and mutants 29 of 30 and 18 of 20
 in control.
 
+Release runs and stamps
+-----------------------
+
+The release runs of both revisions (``--release``, commit dc88356) passed, 30 checks each, with the record
+check at 16 of 16.
+
+The first ``make views`` after them found the base's repair stage changed and started it again, and it was
+stopped at once. Its hash had been computed in run r32's build from a Makefile that make had read before commit
+f4c2ce0 added ``flow/route_changes.tcl`` to the stage's inputs, while the stage itself ran with that file and
+the committed content of every other input. A one-off script that recomputed each stage's hash from the committed
+inputs matched the stored hash with the file left out of the list. The stamps of the repair, Vt swap and final
+stages were then written again by make's own hash rules, with no stage run, and every stage's hash now matches
+the committed inputs. The stopped stage deleted run r32's ``5_4_eco.log``, and the console log of that build still holds
+its lines.
+
 Not run
 -------
 
 The clock nets were not checked against their doubled spacing after any of these routes; the sign-off holds
 them to the LEF's. No run measured how much new wire lies at the LEF spacing beside a clock wire.
+``make signoff`` and ``make views`` have not been run from a clean checkout of release 1.1.

@@ -20,12 +20,11 @@ cells in the plan). The base, run r32, was built from synthesis at commit 151e9b
 in its recorded run (commit 3546291) and in its release run (commit d04048b).
 
 The change orders are `eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag, which is made
-on eco1's database. eco1 (run r33) moves the strap of the offset select from its low tie to the spare high tie.
-It touches 4 cells by `eco/touched_cells.py` and ends in `SIGNOFF PASS` in its recorded run (commit 91c4756)
-with `base_layers` frozen. Its release run has not been made. eco2 (run r34) takes 7 spare flops and 29 spare
-gates. Its netlist passes the rtl, equiv, slack and frozen checks, but its route stopped after two passes and left
-15 markers at the changed nets in the sign-off's routing check, five of them shorts that LVS finds too, so it is
-not signed off (its misses stand in `signoff/pending`). `make signoff` and `make views` have not been run from a clean checkout for 1.1, and release 1.1 is not yet
+on eco1's database. eco1 (run r37) moves the strap of the offset select from its low tie to the spare high tie
+and touches 4 cells by `eco/touched_cells.py`. eco2 (run r38) takes 7 spare flops and 31 spare gates into use
+and rewires 2 base cells, 40 cells touched. Both end in `SIGNOFF PASS` in their recorded runs (commit cd57a6c)
+with `base_layers`, the clock tree, ports, pins and outline frozen, and in their release runs (commit dc88356).
+`make signoff` and `make views` have not been run from a clean checkout for 1.1, so release 1.1 is not yet
 declared.
 
 Release 1.0 is commit 8089039, and it stays buildable from that commit. Its base (run r25) has no spare cells
@@ -59,8 +58,8 @@ end in `SIGNOFF PASS` in a run with `--release` (the base at commit a833a1e, the
 | Static IR drop | 3% per rail | VSS 2.58% (18.1 mV), VDD 1.32% (9.2 mV, FIFO macro) | r32 sign-off, 3546291 (built at 151e9b7) |
 | Power on the bench workload | | 75.0 mW at TT, of which 53.0 mW in the macros, 6.0 mW in the clock and 1.4 mW leakage | r32 sign-off, 3546291 (built at 151e9b7) |
 | Scan | every chain shifts | 16 chains, 10,736 flops (35 of them spare) | `make check-scan` on the r32 final database |
-| eco1 revision | signed off at the base targets in metal only, at most 200 cells touched | on run r32's database (run r33): `SIGNOFF PASS` with `base_layers` frozen, 4 cells touched, 1 net changed and 96 rerouted on M1 to M4 and V1 to V3; setup +5.5 ps at SS, hold +1.5 ps at FF, port skew 31.6 ps, worst clock slew 54.4 ps | r33 sign-off (eco1), 91c4756 |
-| ECO revision (eco2 on eco1) | the same | on run r33's database (run r34): 36 spare cells taken into use, 84 nets changed; equiv, rtl, slack and frozen pass; the route left 15 markers at the changed nets after two passes (5 shorts in LVS), slew 456 ps at one pin of the long event net, one crossing unlisted; not signed off | r34 (see runs/r33_metal_only_eco.rst) |
+| eco1 revision | signed off at the base targets in metal only, at most 200 cells touched | on run r32's database (run r37): `SIGNOFF PASS` with `base_layers` frozen, 4 cells touched, 1 net changed on M1 to M4 and V1 to V3; setup +5.5 ps at SS, hold +1.5 ps at FF, port skew 31.6 ps, worst clock slew 54.4 ps | r37 sign-off (eco1), cd57a6c |
+| ECO revision (eco2 on eco1) | the same | on run r37's database (run r38): `SIGNOFF PASS` with `base_layers` frozen, 40 cells touched (38 spare cells taken into use, 2 base cells rewired), 88 nets changed on M1 to M6; setup +5.3 ps at SS, hold +1.5 ps at FF, port skew 31.6 ps, worst slew 318.8 ps, IR drop 2.58%, 75.0 mW | r38 sign-off (eco2), cd57a6c |
 
 ### Release 1.0 (commit 8089039)
 
@@ -156,12 +155,12 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   326 to 334 M1 spacing markers through two passes (runs r18 and r19a). The new route moves repaired paths by up
   to 22 ps of setup and 10 ps of hold (run r21), so the base is repaired to 25 ps and 15 ps. The stage repairs
   only what misses, so run r32, whose routed database met hold, keeps +1.6 ps of hold at FF.
-- A metal-only change order routes only its changed nets, but the router's passes still visit every tile (about
-  16 minutes and 33 GB each on run r32's layout). On the reloaded base wires they find 425 M1 and M2 spacing
-  markers, nearly all between a supply rail and one of the 130 clock nets with the clock tree's non-default rule,
-  and no pass removes them. The stage therefore stops after two passes, and the sign-off's routing check, which
-  holds those nets to the LEF's spacing, passed on eco1 (run r33). Whether the markers are real under the
-  non-default rule was not checked.
+- A metal-only change order routes with the clock nets' non-default rules at the LEF spacing, and sets them
+  back afterwards, because the router reads the base's clock pin segments under the doubled spacing and marks
+  them against the supply rails (425 markers that no pass removed in runs r33 and r34). New wires can therefore
+  run at the LEF spacing beside a clock wire. The router also drops the `TAPER` mark of the clock pin segments
+  that it writes back (676 marks left of the base's 2,047), with the same shapes. The sign-off holds those nets
+  to the LEF's spacing, and their doubled spacing was not checked after a change order.
 - The clock tree script's latency estimate reads the south-channel leaves of the second pass-through stage 30 to
   43 ps after the mean, while a separate openroad session on the same tree database, with the same placement
   estimate, reads them 48 to 67 ps after it. The cause was not found, so the script's threshold for driving a leaf
