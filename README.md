@@ -16,16 +16,17 @@ Release 1.1 is in progress. Its base carries 347 spare cells in 33 groups, each 
 (beside the clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic),
 and the eco1 offset select, built in and held off by a tie cell. Both change orders are made on it in metal
 only: the same cells in the same places, fill included, with only metal and via layers changed (see Spare
-cells in the plan). The base, run r32, was built from synthesis at commit 151e9b7 and ends in `SIGNOFF PASS`
-in its recorded run (commit 3546291) and in its release run (commit d04048b).
+cells in the plan). The base, run r32, was built from synthesis at commit 151e9b7, its repair stage with the route procedures
+that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in `SIGNOFF PASS` in its recorded run (commit 3546291) and in its release run (commit d04048b).
 
 The change orders are `eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag, which is made
 on eco1's database. eco1 (run r37) moves the strap of the offset select from its low tie to the spare high tie
 and touches 4 cells by `eco/touched_cells.py`. eco2 (run r38) takes 7 spare flops and 31 spare gates into use
 and rewires 2 base cells, 40 cells touched. Both end in `SIGNOFF PASS` in their recorded runs (commit cd57a6c)
 with `base_layers`, the clock tree, ports, pins and outline frozen, and in their release runs (commit dc88356).
-`make signoff` and `make views` have not been run from a clean checkout for 1.1, so release 1.1 is not yet
-declared.
+`make views` built and checked the views of the base and of eco2 in the working build (commit 7fa2f4d), and
+the LEF of both is the same file. `make signoff` and `make views` have not been run from a clean checkout for
+1.1, so release 1.1 is not yet declared.
 
 Release 1.0 is commit 8089039, and it stays buildable from that commit. Its base (run r25) has no spare cells
 and no offset select, and its change orders add and resize cells: eco1 (run r28) added 117 cells and swapped 49
