@@ -13,11 +13,12 @@ coefficient FIFO at the east edge, fill cells in the empty rows, M8 and M9 hidde
 `scripts/layout_picture.py --routed` from the DEF of that database.
 
 Release 1.1 is in progress. Its base carries 347 spare cells in 33 groups, each group with its own tie cell
-(beside the clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic),
-and the eco1 offset select, built in and held off by a tie cell. Both change orders are made on it in metal
-only: the same cells in the same places, fill included, with only metal and via layers changed (see Spare
-cells in the plan). The base, run r32, was built from synthesis at commit 151e9b7, its repair stage with the route procedures
-that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in `SIGNOFF PASS` in its recorded run (commit 3546291) and in its release run (commit d04048b).
+(beside the clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic), and
+the eco1 offset select, built in and held off by a tie cell. Both change orders are made on it in metal only:
+the same cells in the same places, fill included, with only metal and via layers changed (see Spare cells in the
+plan). The base, run r32, was built from synthesis at commit 151e9b7, its repair stage with the route procedures
+that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in `SIGNOFF PASS` in its recorded run (commit
+3546291) and in its release run (commit d04048b).
 
 The change orders are `eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag, which is made
 on eco1's database. eco1 (run r37) moves the strap of the offset select from its low tie to the spare high tie
@@ -166,9 +167,10 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   43 ps after the mean, while a separate openroad session on the same tree database, with the same placement
   estimate, reads them 48 to 67 ps after it. The cause was not found, so the script's threshold for driving a leaf
   from one level higher (30 ps) was set from the sign-off's reading of run r21, not from a measured offset.
-- Each full route takes about 36 GB at eight threads, so a route and a sign-off run (about 10 GB) cannot share a
-  48 GB machine. In run r26 the kernel stopped the route. `make signoff` runs them one after the other, which
-  takes about six hours from a clean checkout to the sign-off of eco2.
+- Each full route of the base takes about 34 GB at eight threads (33.6 GB in run r32), so a full route and a
+  sign-off run (about 14 GB) cannot share a 48 GB machine. In run r26 the kernel stopped the route. The
+  metal-only route of a change order takes about 17 GB (runs r37 and r38). `make signoff` runs every stage and
+  sign-off one after the other, which took about six hours from a clean checkout for release 1.0.
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
