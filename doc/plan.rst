@@ -1396,9 +1396,10 @@ sign-off holds the clock nets to the LEF spacing in any case, and new wires keep
 clock wires. In run r37 eco1 then routed with no marker in one pass of 4.6 minutes at 17 GB, and in run r38
 eco2's 88 nets routed clean in four passes and 9.8 minutes.
 
-The router writes back every net of a tile that it routes. The clock nets keep their rule and their segments,
-and only the mark of the segments at their pins changes (676 segments marked as under the LEF rule against
-2,047 in the base, the same in runs r33 and r37), which the sign-off does not count as a reroute.
+The router does not keep the marks of the base's clock pin segments that it reads back: after a metal-only
+route 676 segments are marked as under the LEF rule against 2,047 in the base (runs r33 and r37), with the same
+shapes. eco1's sign-off counts 96 nets rerouted for its one changed net. In its start and final DEFs no other
+net differs but for those marks, so the other 95 are clock nets.
 
 The ``[frozen]`` table of a change order keeps ``base_layers`` with the clock tree, ports, pins, pin order and
 outline, and has no ``except`` entry. A spare cell taken into use keeps its master and place, so no kept item
