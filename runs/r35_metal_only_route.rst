@@ -119,9 +119,20 @@ stages were then written again by make's own hash rules, with no stage run, and 
 the committed inputs. The stopped stage deleted run r32's ``5_4_eco.log``, and the console log of that build still holds
 its lines.
 
+Clean checkout, run r39
+-----------------------
+
+``make signoff`` was started on a clean clone of commit 7fa2f4d with its own build folder. Every stage of the
+base ran again, and its metrics files through global routing matched run r32's. The databases after filling,
+repair and the Vt swap, and the final database, netlist, DEF and SDC were byte for byte equal to run r32's
+(``cmp``). The final GDS differed in 1,632 bytes, and a one-off script that compares the GDS records found
+them all in the 204 date records of the library and its structures. The run was stopped in the scan shift
+check of ``signoff-base``, before any sign-off run, because the session had no time left for the base's and
+the revisions' sign-offs.
+
 Not run
 -------
 
 The clock nets were not checked against their doubled spacing after any of these routes; the sign-off holds
 them to the LEF's. No run measured how much new wire lies at the LEF spacing beside a clock wire.
-``make signoff`` and ``make views`` have not been run from a clean checkout of release 1.1.
+``make signoff`` and ``make views`` have not been completed from a clean checkout of release 1.1.

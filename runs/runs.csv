@@ -41,3 +41,4 @@ r35,eco1 in metal only on the r32 final database (clock rules lifted for the rou
 r36,eco2 in metal only on the r35 final database (38 spare cells; relayed event net f204093),6_final; sign-off at f204093 passes every item and fails only on four pending rows with nothing under them,0.00534,0,0.001547,0,0,11721.9,r35_metal_only_route.rst
 r37,eco1 in metal only on the r32 final database (clock rules at the LEF spacing for the route cd57a6c),6_final; recorded sign-off PASS at cd57a6c (4 cells touched),0.005541,0,0.001547,0,0,11721.9,r35_metal_only_route.rst
 r38,eco2 in metal only on the r37 final database (38 spare cells cd57a6c),6_final; recorded sign-off PASS at cd57a6c (40 cells touched),0.00527,0,0.001549,0,0,11721.9,r35_metal_only_route.rst
+r39,full RTL from a clean checkout of 7fa2f4d (make signoff),6_final; final database netlist DEF and SDC identical to r32 and GDS equal but for dates; stopped before the sign-off runs,,,,0,0,11721.9,r35_metal_only_route.rst

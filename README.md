@@ -26,8 +26,10 @@ and touches 4 cells by `eco/touched_cells.py`. eco2 (run r38) takes 7 spare flop
 and rewires 2 base cells, 40 cells touched. Both end in `SIGNOFF PASS` in their recorded runs (commit cd57a6c)
 with `base_layers`, the clock tree, ports, pins and outline frozen, and in their release runs (commit dc88356).
 `make views` built and checked the views of the base and of eco2 in the working build (commit 7fa2f4d), and
-the LEF of both is the same file. `make signoff` and `make views` have not been run from a clean checkout for
-1.1, so release 1.1 is not yet declared.
+the LEF of both is the same file. A `make signoff` from a clean checkout of commit 7fa2f4d (run r39) rebuilt
+the base's final database, netlist, DEF and SDC byte for byte equal to run r32's, and its GDS equal but for the
+date records. It was stopped in the base's project checks, before any sign-off run, so `make signoff` and
+`make views` have not been completed from a clean checkout for 1.1, and release 1.1 is not yet declared.
 
 Release 1.0 is commit 8089039, and it stays buildable from that commit. Its base (run r25) has no spare cells
 and no offset select, and its change orders add and resize cells: eco1 (run r28) added 117 cells and swapped 49
