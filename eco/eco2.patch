@@ -46,7 +46,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        INDEX_ID:         read_value = ID_VALUE;
        default:          read_value = '0;
      endcase
-@@ -119,8 +122,10 @@
+@@ -132,8 +135,10 @@
  
    // Update registers
    logic clear_write;
@@ -57,7 +57,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (!apb_rst_n) begin
-@@ -148,7 +153,7 @@
+@@ -161,7 +166,7 @@
    assign settings_differ = (reg_enable != shadow_enable) || (reg_width != shadow_width) ||
                             (reg_height != shadow_height);
    assign start_push      = idle && (push_pending || !loaded_sync || settings_differ ||
@@ -66,7 +66,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    always_ff @(posedge pclk) begin
      if (!apb_rst_n) begin
-@@ -156,11 +161,13 @@
+@@ -169,11 +174,13 @@
        push_pending       <= 1'b1;
        pending_clear_flag <= 1'b0;
        pending_clear_qp   <= 1'b0;
@@ -80,7 +80,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end else begin
        if (start_push) begin
          req               <= 1'b1;
-@@ -170,6 +177,7 @@
+@@ -183,6 +190,7 @@
          shadow_height     <= reg_height;
          shadow_clear_flag <= pending_clear_flag;
          shadow_clear_qp   <= pending_clear_qp;
@@ -88,7 +88,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        end else if (req && ack_sync) begin
          req <= 1'b0;
        end
-@@ -181,6 +189,11 @@
+@@ -194,6 +202,11 @@
          pending_clear_flag <= 1'b0;
          pending_clear_qp   <= 1'b0;
        end
@@ -100,7 +100,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end
    end
  
-@@ -189,6 +202,8 @@
+@@ -202,6 +215,8 @@
    logic ack;
    logic loaded;
    logic capture;
@@ -109,7 +109,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    sync_2ff #(.WIDTH(1)) u_req_sync (
      .clk (clk),
-@@ -198,7 +213,9 @@
+@@ -211,7 +226,9 @@
  
    assign capture = req_sync && !ack;
  
@@ -120,7 +120,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
        ack            <= 1'b0;
-@@ -208,10 +225,14 @@
+@@ -221,10 +238,14 @@
        cfg_height     <= HEIGHT_MIN;
        clear_flag_err <= 1'b0;
        clear_qp_range <= 1'b0;
@@ -135,7 +135,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        if (capture) begin
          loaded     <= 1'b1;
          cfg_enable <= shadow_enable;
-@@ -228,9 +249,9 @@
+@@ -241,9 +262,9 @@
      .q   ({loaded_sync, ack_sync})
    );
  

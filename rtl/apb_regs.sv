@@ -85,13 +85,26 @@ module apb_regs (
     endcase
   end
 
+  // Select the reset value
+  logic [31:0] reset_value;
+
+  always_comb begin
+    case (index)
+      INDEX_WIDTH:  reset_value = 32'(WIDTH_MIN);
+      INDEX_HEIGHT: reset_value = 32'(HEIGHT_MIN);
+      INDEX_ID:     reset_value = ID_VALUE;
+      default:      reset_value = '0;
+    endcase
+  end
+
   // Register response in the setup phase
   // Register read data and the error flag one cycle early so that the access phase drives them from flops
-  // with zero wait states.
+  // with zero wait states. An access held through presetn completes in the cycle after the reset, so the
+  // reset branch loads its response from the bus as well, with the registers at their reset values.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      apb_prdata  <= '0;
-      apb_pslverr <= 1'b0;
+      apb_prdata  <= (apb_psel && addr_hit && !apb_pwrite) ? reset_value : '0;
+      apb_pslverr <= apb_psel && (!addr_hit || (apb_pwrite && read_only));
     end else if (setup_phase) begin
       apb_prdata  <= (addr_hit && !apb_pwrite) ? read_value : '0;
       apb_pslverr <= !addr_hit || (apb_pwrite && read_only);

@@ -50,6 +50,22 @@ module pix_in (
   assign first      = ~count.in_slice;
   assign expect_eol = count.beat == 2'd3 && count.col == last_col;
 
+  // Keep the geometry of the last cycle
+  // pix_ready follows cfg_enable one cycle late, so a first beat can be taken in the cycle after a transfer
+  // that clears ENABLE. That slice must take the geometry held while ENABLE was 1, not the new one.
+  logic [12:0] held_width;
+  logic [12:0] held_height;
+  logic [12:0] start_width;
+  logic [12:0] start_height;
+
+  always_ff @(posedge clk) begin
+    held_width  <= cfg_width;
+    held_height <= cfg_height;
+  end
+
+  assign start_width  = cfg_enable ? cfg_width : held_width;
+  assign start_height = cfg_enable ? cfg_height : held_height;
+
   // Capture geometry on the first beat of a slice
   logic geometry_gclk;
 
@@ -61,9 +77,9 @@ module pix_in (
   );
 
   always_ff @(posedge geometry_gclk) begin
-    cols      <= cfg_width[12:3];
-    last_col  <= 9'(cfg_width[12:3] - 10'd1);
-    last_pair <= 11'(cfg_height[12:1] - 12'd1);
+    cols      <= start_width[12:3];
+    last_col  <= 9'(start_width[12:3] - 10'd1);
+    last_pair <= 11'(start_height[12:1] - 12'd1);
   end
 
   // Hold the first three beats of a segment
