@@ -339,7 +339,8 @@ The views assume the margins of the block sign-off, which are the clock uncertai
 derates:
 
 * 5% on-chip variation, early and late, on cell and net delays.
-* 10% on the SRAM macros, whose Liberty has a typical view only and is used at all three corners.
+* 10% on the SRAM macros' delays and on their setup and hold checks, because their Liberty has a typical view
+  only and is used at all three corners.
 
 The kit has one set of extraction rules, and the three SPEF files hold the same parasitics.
 

@@ -219,8 +219,10 @@ slice's first beat is accepted. The captured values travel with the slice throug
 register write never changes a slice in progress, even while the next slice has already started.
 
 A slice can start, that is, its first beat can be accepted, only while the core's copy of
-CTRL.ENABLE is 1. While ENABLE is 0 and every beat of the last slice has been taken, ``pix_ready``
-is 0. Clearing ENABLE never cuts a slice short.
+CTRL.ENABLE is 1 or in the first ``clk`` cycle after it falls. A slice started in that cycle takes the
+width and height held while ENABLE was 1, even if the transfer that cleared ENABLE changed them. While
+ENABLE is 0 and every beat of the last slice has been taken, ``pix_ready`` is 0. Clearing ENABLE
+never cuts a slice short.
 
 Slices can follow each other without a gap. The first line of the next slice is accepted while the
 last line pair of the current slice is still being coded, so back-to-back slices keep the rate of
@@ -248,6 +250,12 @@ The block takes one QP per block, in coding order across slices. A QP can be sen
 its block, and ``qp_ready`` shows when ``qp_in`` has room for it. A block is launched only when its
 QP has been received, so a late QP delays its block by whole 16-cycle slots but never changes the
 order or the values of the records.
+
+Blocks are launched at slot boundaries, which are the ``clk`` edges m+16, m+32 and every 16th edge
+after them, counted from the end of the core reset (edge m in Resets). A QP accepted at an edge is
+held from the next edge. When a block waits only for its QP and the coefficient FIFO is empty, the
+first beat of its record is offered 28 to 43 ``clk`` cycles after the QP is accepted, depending on the
+distance to the next slot boundary.
 
 The valid QP range is 0 to 71. A ``qp_value`` above 71 is used as 71, sets the sticky
 STATUS.QP_RANGE bit, and appears as 71 in the block's record.
@@ -458,7 +466,9 @@ STATUS (0x00C)
      - Sticky. Set by a ``qp_value`` above 71.
 
 The three bits are levels held in the core and read through two-flop synchronisers, so they lag the
-core by 2 to 3 ``pclk`` cycles. The sticky bits are cleared by STATUS_CLR or by ``rst_n``. They are
+core by 2 to 3 ``pclk`` cycles. In the core each bit changes at most 2 ``clk`` cycles after the
+transfer that changes it: a slice's first beat, the last beat of its last block, a beat with a
+misplaced or missing flag, or a QP above 71. The sticky bits are cleared by STATUS_CLR or by ``rst_n``. They are
 not cleared by ``presetn`` alone, because they are held in the core.
 
 STATUS_CLR (0x010)
@@ -484,7 +494,8 @@ STATUS_CLR (0x010)
 The clear is sent to the core as a request with the settings (see Settings reaching the core). A
 read of STATUS returns the cleared bit when its access phase begins at least 5 ``pclk`` + 5 ``clk``
 cycles after the write's access phase ended, or 13 ``pclk`` + 13 ``clk`` cycles when a transfer was in
-flight, unless the bit is set again in between (see Requests that meet).
+flight, unless the bit is set again in between (see Requests that meet). A read whose access phase
+begins at most 3 ``pclk`` cycles after the write's access phase ended does not see the clear.
 
 CLAMP_FLAG (0x014)
 ------------------
@@ -533,7 +544,8 @@ adds at most 8 ``pclk`` + 8 ``clk`` cycles. If you want a write to apply to a gi
 at least 12 ``pclk`` + 12 ``clk`` cycles before that slice's first beat is offered.
 
 No transfer is in flight when no write to CTRL, WIDTH, HEIGHT, STATUS_CLR or CLAMP_FLAG has ended its
-access phase, and neither reset has been asserted, in the 20 ``pclk`` + 20 ``clk`` cycles before. A
+access phase in the 20 ``pclk`` + 20 ``clk`` cycles before, and neither reset is asserted, nor has been
+asserted or released, in that time. A
 write of 1 to a clear bit goes to the core with exactly one transfer. If a transfer is in flight, the
 clear goes with the next one, and further writes of 1 before that transfer starts merge into the same
 clear.
@@ -542,10 +554,10 @@ clear.
 Resets
 ======
 
-Each reset is synchronised on both edges in its own domain. The internal reset is asserted at the
-second rising edge of the domain clock at which the raw reset is sampled low (edge k below), and it
-ends at the second rising edge at which the raw reset is sampled high (edge m). A raw reset must stay
-low for at least 3 cycles of its clock.
+Each reset is synchronised on both edges in its own domain. The internal reset follows the raw reset
+two rising edges of the domain clock later. It is asserted at the edge after the first one at which
+the raw reset is sampled low (edge k below), and it ends at the edge after the first one at which the
+raw reset is sampled high (edge m). A raw reset must stay low for at least 3 cycles of its clock.
 
 A transfer can still take place at edge k. No transfer takes place from edge k+1 up to and including
 edge m, because the handshake outputs are held at 0 (``pix_ready``, ``qp_ready`` and ``coef_valid``
@@ -565,16 +577,21 @@ a transfer can take place at edge m+1.
    * - Discarded
      - Pixels taken, blocks in flight, FIFO beats, QPs held, the sticky status bits. A beat taken at
        edge k is discarded too.
-     - Register values, which return to their reset values, and pending clear requests
+     - Register values, which return to their reset values, and pending clear requests. Which
+       writes of 1 to STATUS_CLR are still pending follows the ``presetn`` rules of CLAMP_FLAG in
+       ``eco2`` (see CLAMP_FLAG in eco2).
    * - Kept
      - The APB registers
      - The core's state, including a slice in progress, the FIFO and the sticky status bits
    * - After the reset
-     - The APB registers are sent to the core again, however short the reset. With ENABLE retained at
-       1, ``pix_ready`` is 1 at most 16 ``pclk`` + 16 ``clk`` cycles after edge m. The next beat
-       accepted is the first beat of a slice, and the next QP accepted is that of its first block.
-     - The reset values are sent to the core, which sees ENABLE at 0. A slice whose first beat was
-       accepted is completed, with all its beats offered, and no new slice starts.
+     - The APB registers are sent to the core again, however short the reset. Until they arrive the
+       core holds ENABLE at 0, so no slice starts. With ENABLE retained at 1, ``pix_ready`` is 1 at
+       most 16 ``pclk`` + 16 ``clk`` cycles after edge m. The next beat accepted is the first beat of
+       a slice, and the next QP accepted is that of its first block.
+     - The reset values are sent to the core, which sees ENABLE at 0. They reach the core at most
+       2 ``pclk`` + 4 ``clk`` cycles after edge m, and until then a slice can still start with the
+       settings that the core holds. A slice whose first beat was accepted is completed, with all its
+       beats offered, and no new slice starts.
 
 After both resets the block is idle with ENABLE at 0, and no slice starts until you set it.
 ``pt_out`` is not affected by either reset.
@@ -611,7 +628,7 @@ Requests that meet
        every 16 cycles.
    * - A QP and the slot boundary of its block
      - The block launches at the first slot boundary at which its QP is already held. A later QP
-       delays the block by whole slots.
+       delays the block by whole slots (see QP input).
    * - ENABLE cleared while the first line of the next slice is being taken
      - That slice has started, so it is completed.
    * - An APB access while ``apb_pready`` is held at 0 by ``presetn``

@@ -574,8 +574,10 @@ line, and it must be 16.0 or less.
 
 Note that a slice much wider than the one before it cannot start at the full rate. Its first line
 arrives at two pixels a cycle, which takes width/2 cycles, while the narrow slice before it has only a
-few blocks left to code. A 32x2 slice followed by a 4096x2 slice averages 18.9 cycles a block in the
-line buffer's cycle-level model. The rate holds for back-to-back slices of equal or falling width.
+few blocks left to code. After a 32x2 slice, the first block of a 4096x2 slice needs its whole first
+line, 2,048 beats at one a cycle, so that pair cannot average less than about 19.9 cycles a block. The
+line buffer's cycle-level model averages 18.9 cycles a block over slices of 32x2, 4096x2, 8x2 and
+2048x4 pixels (its mixed run). The rate holds for back-to-back slices of equal or falling width.
 
 
 Clocks, resets and test
@@ -808,8 +810,8 @@ repairs. The sign-off constraints keep 8 ps.
 SRAM timing
 -----------
 
-The kit's macro Liberty has a typical view only, so these figures are estimates and carry the 10%
-derate of such instances:
+The kit's macro Liberty has a typical view only, so these figures are estimates. The constraints
+raise the macros' delays and their setup and hold checks by 10% at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -828,8 +830,8 @@ derate of such instances:
      - 909 - 25 - 100 - 55 = 729
 
 The read data is registered beside the macro in the next stage, so that the wire to the logic starts
-from a flop. The macro inputs need 50 ps of hold, which is met at FF with hold buffers at the macro
-pins.
+from a flop. The macro inputs need 50 ps of hold, 55 ps with the derate, which is met at FF with hold
+buffers at the macro pins.
 
 Static IR drop
 --------------

@@ -108,7 +108,7 @@ module xprop_reset_sim_tb;
     $timeformat(-9, 1, " ns", 0);
     $display("xprop_reset_sim: both resets asserted");
 
-    // Release the core reset first and the APB reset later
+    // Release the APB reset first and the core reset after it
     repeat (CORE_RESET_CYCLES) @(negedge clk);
     fork
       begin
