@@ -65,10 +65,10 @@
       "+test=stalls +seed=1",
       "+test=narrow",
       "+test=edges",
-      "+test=inverse",
+      "+test=inverse +then=start_window",
       "+test=clamp_row0",
       "+test=reset_core +seed=3",
-      "+test=reset_apb +seed=4",
+      "+test=reset_apb +seed=4 +then=apb_reset_hold",
       "+test=apb +seed=5",
       "+test=geometry",
       "+test=random +seed=7",

@@ -66,9 +66,9 @@
       "+test=eco_clamp_clear +seed=11 +revision=eco1",
       "+test=eco_reset_core +seed=12 +revision=eco1",
       "+test=eco_reset_apb +seed=13 +revision=eco1",
-      "+test=clamp_row0 +revision=eco1",
+      "+test=clamp_row0 +then=start_window +revision=eco1",
       "+test=apb +seed=5 +revision=eco1",
-      "+test=reset_apb +seed=4 +revision=eco1",
+      "+test=reset_apb +seed=4 +then=apb_reset_hold +revision=eco1",
       "+test=workload +revision=eco1",
       "+test=stalls +seed=1 +revision=eco1",
       "+test=random +seed=7 +revision=eco1",

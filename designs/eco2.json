@@ -66,9 +66,9 @@
       "+test=eco_clamp_clear +seed=11 +revision=eco2",
       "+test=eco_reset_core +seed=12 +revision=eco2",
       "+test=eco_reset_apb +seed=13 +revision=eco2",
-      "+test=clamp_row0 +revision=eco2",
+      "+test=clamp_row0 +then=start_window +revision=eco2",
       "+test=apb +seed=5 +revision=eco2",
-      "+test=reset_apb +seed=4 +revision=eco2",
+      "+test=reset_apb +seed=4 +then=apb_reset_hold +revision=eco2",
       "+test=workload +revision=eco2",
       "+test=stalls +seed=1 +revision=eco2",
       "+test=random +seed=7 +revision=eco2",

@@ -14,7 +14,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  EOF
  }
  
-@@ -45,8 +47,19 @@
+@@ -47,8 +49,19 @@
    [geometry]="+test=geometry"
    [random]="+test=random +seed=7"
    [test_mode]="+test=test_mode +seed=8"
@@ -24,7 +24,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
 +  [eco_reset_core]="+test=eco_reset_core +seed=12"
 +  [eco_reset_apb]="+test=eco_reset_apb +seed=13"
  )
- order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb geometry random test_mode"
+ order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb apb_reset_hold geometry start_window random test_mode"
 +order="$order eco_quant eco_clamp_flag eco_clamp_clear eco_reset_core eco_reset_apb"
 +revision=${REVISION:-base}
 +case $revision in
@@ -34,7 +34,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  tests=${*:-$order}
  for test in $tests; do
    [[ -n ${plusargs[$test]:-} ]] || { echo "unknown test $test (known: $order)"; exit 2; }
-@@ -70,27 +83,35 @@
+@@ -72,27 +85,35 @@
      rtl="rtl/vdcm_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/vdcm_pkg.sv$' | tr '\n' ' ')"
    fi
  
@@ -74,7 +74,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
    if [[ -n $seed_override ]]; then
      args="$(echo "$args" | sed 's/ *+seed=[0-9]*//') +seed=$seed_override"
    fi
-@@ -108,7 +129,7 @@
+@@ -110,7 +131,7 @@
      failed=1
    fi
    figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
@@ -404,7 +404,7 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
    endtask
  
    task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-@@ -689,6 +796,7 @@
+@@ -746,6 +853,7 @@
      pix_next = 0;
      qp_next = 0;
      coef_next = 0;
@@ -412,7 +412,7 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
      pix_end = total_pix_beats;
      qp_end = total_blocks;
      if (program_geometry) fork program_later_slices(); join_none
-@@ -708,6 +816,8 @@
+@@ -765,6 +873,8 @@
    task automatic check_status_idle(input logic [31:0] expected_flags, input string what);
      wait_status(STATUS_BUSY, 32'h0, {what, ", BUSY"});
      apb_check(ADDR_STATUS, expected_flags, {what, ", STATUS"});
@@ -421,7 +421,7 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
    endtask
  
    function automatic logic [31:0] case_flags();
-@@ -884,7 +994,8 @@
+@@ -953,7 +1063,8 @@
  
    task automatic run_clamp_row0();
      run_stream("clamp_row0");
@@ -431,7 +431,7 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
      check_status_idle(case_flags(), "clamp_row0 end");
    endtask
  
-@@ -1120,6 +1231,494 @@
+@@ -1460,6 +1571,494 @@
      check_status_idle(case_flags(), "apb flag event end");
    endtask
  
@@ -926,27 +926,7 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
    // Misplace three flags of the first line
    task automatic misplace_flags();
      int line_beats = slice_width[0] / 2;
-@@ -1133,8 +1732,18 @@
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("period_ns=%f", clk_period));
-     void'($value$plusargs("seed=%d", seed));
-+    void'($value$plusargs("revision=%s", revision));
-     void'($urandom(seed));
--    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
-+    case (revision)
-+      "base": ;
-+      "eco1": revision_eco_levels = 1'b1;
-+      "eco2": begin
-+        revision_eco_levels = 1'b1;
-+        revision_has_flag = 1'b1;
-+      end
-+      default: fail($sformatf("unknown revision %s", revision));
-+    endcase
-+    $display("run %s, revision %s, seed %0d, clk period %0.3f ns", test_name, revision, seed, clk_period);
- 
-     case (test_name)
-       "workload", "narrow", "edges", "inverse", "clamp_row0", "geometry": case_name = test_name;
-@@ -1161,12 +1770,25 @@
+@@ -1497,12 +2096,25 @@
          pix_gap_pct = 10;
          coef_stall_pct = 10;
        end
@@ -970,9 +950,9 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
 +    if (test_name == "eco_clamp_clear") cycle_limit = CLEAR_TRIALS * 2000 + 40000;
 +    if (test_name == "eco_clamp_flag") cycle_limit = 200000;
  
-     // Reset both domains
-     repeat (4) @(posedge pclk);
-@@ -1187,6 +1809,10 @@
+     // Count the watchdog from the start of this run
+     cycle_limit += cycle;
+@@ -1533,6 +2145,10 @@
        "apb": run_apb();
        "random": run_random();
        "test_mode": run_test_mode();
@@ -982,4 +962,33 @@ diff -ruN a/tb/vdcm_enc_tb.sv b/tb/vdcm_enc_tb.sv
 +      "eco_reset_apb": run_eco_reset_apb();
        default: run_simple(test_name);
      endcase
+   endtask
+@@ -1578,6 +2194,8 @@
+     programmed_width = 32'd8;
+     programmed_height = 32'd2;
+     for (int k = 0; k < SLICE_MAX; k++) slice_go_time[k] = 0.0;
++    masked_beats = 0;
++    flag_probe_collisions = 0;
+   endtask
  
+   // Main sequence
+@@ -1587,8 +2205,18 @@
+     void'($value$plusargs("period_ns=%f", clk_period));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("then=%s", then_name));
++    void'($value$plusargs("revision=%s", revision));
+     void'($urandom(seed));
+-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
++    case (revision)
++      "base": ;
++      "eco1": revision_eco_levels = 1'b1;
++      "eco2": begin
++        revision_eco_levels = 1'b1;
++        revision_has_flag = 1'b1;
++      end
++      default: fail($sformatf("unknown revision %s", revision));
++    endcase
++    $display("run %s, revision %s, seed %0d, clk period %0.3f ns", test_name, revision, seed, clk_period);
+     if (then_name != "") $display("part 1 of 2: run %s, then run %s", test_name, then_name);
+ 
+     choose_run();

@@ -42,11 +42,13 @@ declare -A plusargs=(
   [reset_core]="+test=reset_core +seed=3"
   [reset_apb]="+test=reset_apb +seed=4"
   [apb]="+test=apb +seed=5"
+  [apb_reset_hold]="+test=apb_reset_hold"
+  [start_window]="+test=start_window"
   [geometry]="+test=geometry"
   [random]="+test=random +seed=7"
   [test_mode]="+test=test_mode +seed=8"
 )
-order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb geometry random test_mode"
+order="workload stalls narrow edges inverse clamp_row0 reset_core reset_apb apb apb_reset_hold geometry start_window random test_mode"
 tests=${*:-$order}
 for test in $tests; do
   [[ -n ${plusargs[$test]:-} ]] || { echo "unknown test $test (known: $order)"; exit 2; }

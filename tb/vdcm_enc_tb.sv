@@ -171,7 +171,7 @@ module vdcm_enc_tb;
   task automatic fail(input string reason);
     if (!finished) begin
       finished = 1'b1;
-      $display("BENCH FAIL %s (time %0t, cycle %0d)", reason, $time, cycle);
+      $display("BENCH FAIL %s (run %s, time %0t, cycle %0d)", reason, test_name, $time, cycle);
       $finish;
     end
   endtask
@@ -638,6 +638,63 @@ module vdcm_enc_tb;
     if (!slverr) fail($sformatf("APB %s of 0x%03h not answered with pslverr", write ? "write" : "read", address));
   endtask
 
+  // Make one APB transfer that may wait for apb_pready, set up 1 ns after the pclk edge just passed
+  task automatic apb_access_waiting(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                    output logic [31:0] rdata, output bit slverr, output int waits);
+    waits = 0;
+    @(posedge pclk_late);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : $urandom;
+    @(posedge pclk_late);
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 8) fail($sformatf("APB access to 0x%03h not completed after %0d cycles", address, waits));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    apb_last_end = $realtime;
+    @(posedge pclk_late);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+  endtask
+
+  // Write three registers back to back, each setup phase in the cycle after the last access phase
+  task automatic apb_write_burst(input logic [11:0] address [3], input logic [31:0] data [3]);
+    @(posedge pclk);
+    for (int i = 0; i < 3; i++) begin
+      @(posedge pclk_late);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = address[i];
+      apb_pwdata = data[i];
+      @(posedge pclk_late);
+      apb_penable = 1'b1;
+      @(negedge pclk);
+      if (!apb_pready || apb_pslverr)
+        fail($sformatf("APB write of %08h to 0x%03h in a burst answered with pready %b pslverr %b", data[i],
+                       address[i], apb_pready, apb_pslverr));
+      @(posedge pclk);
+      apb_last_end = $realtime;
+    end
+    @(posedge pclk_late);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+  endtask
+
   // Poll STATUS until the masked bits match
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
     logic [31:0] data;
@@ -755,6 +812,18 @@ module vdcm_enc_tb;
 
     // Return at the first sampling edge, so the next access falls in the first cycle out of reset
     @(posedge pclk);
+  endtask
+
+  // Hold presetn low for exactly 3 pclk cycles from 3 ns after the next pclk edge
+  // Counting that edge as edge 0, the reset gives edge k at edge 2 and edge m at edge 5.
+  task automatic pulse_apb_reset_fixed();
+    presetn_due_value = 1'b0;
+    presetn_offset_ps = 3000;
+    wait (presetn == 1'b0);
+    repeat (2) @(posedge pclk);
+    presetn_due_value = 1'b1;
+    presetn_offset_ps = 3000;
+    wait (presetn == 1'b1);
   endtask
 
   // Runs
@@ -1012,6 +1081,277 @@ module vdcm_enc_tb;
     check_status_idle(case_flags(), "reset_apb end");
   endtask
 
+  // Hold one access through a presetn pulse of 3 pclk cycles
+  // Edges are counted from the pclk edge after the call, so edge k is 2 and edge m is 5.
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h040;
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string apb_reset_edge(input int index);
+    if (index == 2) return "k";
+    if (index < 2) return $sformatf("k-%0d", 2 - index);
+    if (index < 5) return $sformatf("k+%0d", index - 2);
+    if (index == 5) return "m";
+    return $sformatf("m+%0d", index - 5);
+  endfunction
+
+  task automatic hold_through_apb_reset(input int setup, input bit write, input logic [11:0] address,
+                                        input logic [31:0] before_reset, input logic [31:0] after_reset,
+                                        input bit error);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit slverr;
+    int waits;
+    int edge_k = -1;
+    int edge_m = -1;
+    int natural_end, expected_end, end_edge;
+    real zero_time;
+    string what = $sformatf("%s of 0x%03h set up at edge %s", access_name(write), address, apb_reset_edge(setup));
+
+    // Leave values other than the reset values in the registers, then let the crossing settle
+    apb_write(ADDR_WIDTH, 32'd64);
+    apb_write(ADDR_HEIGHT, 32'd16);
+    apb_write(ADDR_CTRL, 32'h1);
+    while ($realtime < apb_last_end + 20.0 * PCLK_PERIOD + 20.0 * clk_period) @(posedge pclk);
+
+    // Pulse presetn, start the access at its setup edge and note edges k and m
+    @(negedge pclk);
+    zero_time = $realtime + 0.5 * PCLK_PERIOD;
+    fork
+      pulse_apb_reset_fixed();
+      begin
+        repeat (setup + 1) @(posedge pclk);
+        apb_access_waiting(write, address, 32'hffff_ffff, rdata, slverr, waits);
+      end
+      for (int index = 0; index < 10; index++) begin
+        @(posedge pclk_late);
+        if (apb_in_reset && edge_k < 0) edge_k = index;
+        if (!apb_in_reset && edge_k >= 0 && edge_m < 0) edge_m = index;
+      end
+    join
+    programmed_ctrl = 32'h0;
+    programmed_width = 32'd8;
+    programmed_height = 32'd2;
+    if (edge_k != 2 || edge_m != 5)
+      fail($sformatf("%s: presetn gave edge k at %0d and edge m at %0d, expected 2 and 5", what, edge_k, edge_m));
+
+    // Check the completing edge and the response
+    // An access phase that would end from edge k+1 to edge m waits and ends at edge m+1.
+    natural_end = setup + 2;
+    expected_end = (natural_end > edge_k && natural_end <= edge_m) ? edge_m + 1 : natural_end;
+    end_edge = $rtoi((apb_last_end - zero_time) / PCLK_PERIOD + 0.5);
+    if (end_edge != expected_end)
+      fail($sformatf("%s: completed at edge %s after %0d wait states, expected edge %s", what,
+                     apb_reset_edge(end_edge), waits, apb_reset_edge(expected_end)));
+    if (slverr !== error) fail($sformatf("%s: pslverr %0d, expected %0d", what, slverr, error));
+    expected = natural_end <= edge_k ? before_reset : after_reset;
+    if (!write && rdata !== expected) fail($sformatf("%s: prdata %08h, expected %08h", what, rdata, expected));
+    if (write) $display("%s: pslverr %0d at edge %s after %0d wait states", what, slverr, apb_reset_edge(end_edge), waits);
+    else $display("%s: %08h, pslverr %0d at edge %s after %0d wait states", what, rdata, slverr,
+                  apb_reset_edge(end_edge), waits);
+  endtask
+
+  task automatic run_apb_reset_hold();
+    int setups [6] = '{2, 3, 4, 1, 0, 5};
+    logic [11:0] addresses [9] = '{ADDR_UNMAPPED, ADDR_ID, ADDR_WIDTH, ADDR_HEIGHT, ADDR_CTRL, ADDR_STATUS_CLR,
+                                   ADDR_STATUS, ADDR_ID, ADDR_UNMAPPED};
+    bit writes [9] = '{0, 0, 0, 0, 0, 0, 1, 1, 1};
+    logic [31:0] before_reset [9] = '{32'h0, ID_VALUE, 32'd64, 32'd16, 32'h1, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] after_reset [9] = '{32'h0, ID_VALUE, 32'd8, 32'd2, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    bit errors [9] = '{1, 0, 0, 0, 0, 0, 1, 1, 1};
+    cycle_limit = cycle + 200000;
+    foreach (setups[i]) begin
+      foreach (addresses[j])
+        hold_through_apb_reset(setups[i], writes[j], addresses[j], before_reset[j], after_reset[j], errors[j]);
+    end
+    check_settings_kept("reset values after the held accesses");
+    check_status_idle(case_flags(), "apb_reset_hold end");
+  endtask
+
+  // Sweep the first beat of a slice over the transfer that clears CTRL.ENABLE, one clk cycle a trial
+  // The trigger is repeated at pclk edges where both clocks are in the phase of the calibration, so the transfer
+  // reaches the core at the same clk edge in every trial.
+  localparam int WINDOW_FIRST = -4;
+  localparam int WINDOW_LAST = 3;
+
+  function automatic string signed_text(input int value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  function automatic string trigger_name(input bit by_reset);
+    if (by_reset) return "presetn";
+    return "merged writes";
+  endfunction
+
+  function automatic longint clock_repeat_ps();
+    longint period_ps = longint'(clk_period * 1000.0);
+    longint pclk_ps = longint'(PCLK_PERIOD * 1000.0);
+    longint a = period_ps;
+    longint b = pclk_ps;
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return period_ps / a * pclk_ps;
+  endfunction
+
+  // Code one slice of the case with its geometry and CTRL.ENABLE in the core
+  task automatic code_enabled_slice(input string what);
+    if (programmed_width != slice_width[0] || programmed_height != slice_height[0]) program_slice(0);
+    if (programmed_ctrl != 32'h1) set_enable(1'b1);
+    while ($realtime < apb_last_end + 12.0 * PCLK_PERIOD + 12.0 * clk_period) @(posedge clk);
+    start_stream(1'b0);
+    wait_stream_done(what);
+  endtask
+
+  // Clear CTRL.ENABLE from the pclk edge just passed, either by presetn or by writes that meet a STATUS_CLR transfer
+  task automatic clear_enable(input bit by_reset, output real settings_end);
+    if (by_reset) begin
+      pulse_apb_reset_fixed();
+      wait (!apb_in_reset);
+      settings_end = $realtime;
+      programmed_ctrl = 32'h0;
+      programmed_width = 32'd8;
+      programmed_height = 32'd2;
+    end else begin
+      apb_write_burst('{ADDR_STATUS_CLR, ADDR_CTRL, ADDR_WIDTH}, '{STATUS_FLAG_ERR | STATUS_QP_RANGE, 32'h0, 32'd32});
+      settings_end = apb_last_end;
+      programmed_ctrl = 32'h0;
+      programmed_width = 32'd32;
+    end
+  endtask
+
+  // Clear ENABLE with no beat offered and find the last edge at which pix_ready is 1
+  task automatic calibrate_window(input bit by_reset, output real reference, output longint last_ready);
+    string what = trigger_name(by_reset);
+    real settings_end, fall_time, bound;
+    code_enabled_slice({what, " calibration, slice before"});
+    while ($realtime < apb_last_end + 20.0 * PCLK_PERIOD + 20.0 * clk_period) @(posedge clk);
+    @(posedge pclk);
+    reference = $realtime;
+    if (pix_ready !== 1'b1) fail($sformatf("%s calibration: pix_ready is 0 with CTRL.ENABLE set and no slice open", what));
+    fork
+      clear_enable(by_reset, settings_end);
+      begin
+        do @(negedge clk); while (pix_ready === 1'b1 && $realtime < reference + 100.0 * PCLK_PERIOD);
+        last_ready = cycle;
+        fall_time = $realtime - 0.5 * clk_period;
+      end
+    join
+    if (pix_ready === 1'b1) fail($sformatf("%s calibration: pix_ready still 1 after 100 pclk cycles", what));
+
+    // Check the fall against the crossing bound
+    // After presetn the bound is that of a quiet crossing counted from edge m, 20 pclk + 20 clk and 2 clk to the port.
+    if (by_reset) bound = 20.0 * PCLK_PERIOD + 22.0 * clk_period;
+    else bound = 10.0 * PCLK_PERIOD + 14.0 * clk_period;
+    if (fall_time > settings_end + bound)
+      fail($sformatf("%s calibration: pix_ready fell %0.1f ns after the settings left the APB side, more than %0.1f ns",
+                     what, fall_time - settings_end, bound));
+    $display("%s calibration: pix_ready last 1 at cycle %0d, %0.1f ns after the trigger edge", what, last_ready,
+             fall_time - reference);
+
+    // Check that the port stays closed while ENABLE is 0
+    repeat (200) begin
+      @(negedge clk);
+      if (pix_ready !== 1'b0) fail($sformatf("%s calibration: pix_ready 1 with CTRL.ENABLE at 0 and no slice open", what));
+    end
+  endtask
+
+  task automatic window_trial(input bit by_reset, input real reference, input longint last_ready, input int offset,
+                              output bit taken);
+    longint repeat_ps = clock_repeat_ps();
+    real interval = real'(repeat_ps) / 1000.0;
+    longint interval_cycles = repeat_ps / longint'(clk_period * 1000.0);
+    longint periods, offer_edge;
+    real start, settings_end;
+    string what = $sformatf("%s, first beat at %s", trigger_name(by_reset), signed_text(offset));
+
+    // Start from an idle core with the slice geometry enabled, and hold the stream back
+    code_enabled_slice({what, ", slice before"});
+    while ($realtime < apb_last_end + 20.0 * PCLK_PERIOD + 20.0 * clk_period) @(posedge clk);
+    start_stream(1'b0);
+    pix_end = 0;
+    qp_end = 0;
+
+    // Stop at the next pclk edge in the phase of the calibration
+    periods = longint'($ceil(($realtime + PCLK_PERIOD - reference) / interval));
+    start = reference + real'(periods) * interval;
+    while ($realtime < start - 0.0005) @(posedge pclk);
+    if ($realtime > start + 0.0005) fail($sformatf("%s: trigger edge at %0.3f ns missed", what, start));
+    if (pix_ready !== 1'b1) fail($sformatf("%s: pix_ready is 0 with CTRL.ENABLE set and no slice open", what));
+    offer_edge = last_ready + periods * interval_cycles + offset;
+    if (offer_edge <= cycle + 1) fail($sformatf("%s: the first beat would be offered before the trigger", what));
+
+    // Clear ENABLE and offer the first beat to the chosen edge
+    fork
+      clear_enable(by_reset, settings_end);
+      begin
+        wait (cycle >= offer_edge - 1);
+        pix_end = total_pix_beats;
+        qp_end = total_blocks;
+      end
+    join
+    wait (cycle >= offer_edge + 1);
+    taken = pix_next > 0;
+
+    // Code a taken slice in full, then expect the port closed
+    if (taken) begin
+      if (stream_start_cycle != offer_edge)
+        fail($sformatf("%s: first beat taken at cycle %0d, offered to %0d", what, stream_start_cycle, offer_edge));
+      wait_stream_done({what, ", taken"});
+      @(negedge clk);
+      if (pix_ready !== 1'b0) fail($sformatf("%s: pix_ready 1 after the slice with CTRL.ENABLE at 0", what));
+      return;
+    end
+
+    // Keep a refused beat offered, and start the slice only by setting ENABLE again
+    repeat (200) @(posedge clk);
+    if (pix_next != 0) fail($sformatf("%s: refused first beat taken at cycle %0d with CTRL.ENABLE at 0", what,
+                                      stream_start_cycle));
+    program_slice(0);
+    while ($realtime < apb_last_end + 12.0 * PCLK_PERIOD + 12.0 * clk_period) @(posedge clk);
+    if (pix_next != 0) fail($sformatf("%s: slice started by a geometry write with CTRL.ENABLE at 0", what));
+    set_enable(1'b1);
+    wait_stream_done({what, ", refused, then enabled"});
+  endtask
+
+  task automatic run_start_window();
+    longint interval_cycles = clock_repeat_ps() / longint'(clk_period * 1000.0);
+    int trials = 2 * (WINDOW_LAST - WINDOW_FIRST + 2) + 1;
+    if (slice_count != 1 || slice_width[0] != 64 || slice_height[0] != 4) fail("start_window needs one slice of 64x4");
+    cycle_limit = cycle + longint'(trials) * interval_cycles + 40000;
+    pix_gap_pct = 0;
+    coef_stall_pct = 0;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      bit by_reset = variant == 0;
+      bit taken;
+      real reference;
+      longint last_ready;
+      calibrate_window(by_reset, reference, last_ready);
+      for (int offset = WINDOW_FIRST; offset <= WINDOW_LAST; offset++) begin
+        string outcome = "refused, then coded once CTRL.ENABLE was set again";
+        window_trial(by_reset, reference, last_ready, offset, taken);
+        if (taken) outcome = "taken, slice compared in full";
+        $display("%s, first beat at %s from the last edge with pix_ready 1: %s", trigger_name(by_reset),
+                 signed_text(offset), outcome);
+
+        // Check that the trial kept the phase of the calibration
+        if (taken != (offset <= 0))
+          fail($sformatf("first beat at %s %s, but pix_ready was %0d at that edge in calibration", signed_text(offset),
+                         outcome, offset <= 0));
+      end
+    end
+
+    code_enabled_slice("slice after the sweep");
+    check_status_idle(case_flags(), "start_window end");
+  endtask
+
   task automatic run_apb();
     int width_in [8] = '{0, 5, 13, 17, 4095, 4097, 32'h1fff, 32'hffff_e010};
     int width_out [8] = '{8, 8, 8, 16, 4088, 4096, 4096, 16};
@@ -1128,14 +1468,8 @@ module vdcm_enc_tb;
     pix_mem[line_beats - 1][60] = 1'b0;
   endtask
 
-  // Main sequence
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", clk_period));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
-
+  // Choose the case and settings of the run named by test_name
+  task automatic choose_run();
     case (test_name)
       "workload", "narrow", "edges", "inverse", "clamp_row0", "geometry": case_name = test_name;
       "stalls": begin
@@ -1151,6 +1485,8 @@ module vdcm_enc_tb;
         coef_stall_pct = 5;
       end
       "test_mode": case_name = "reset";
+      "apb_reset_hold": case_name = "apb";
+      "start_window": case_name = "inverse";
       "reset_core": begin
         case_name = "reset";
         pix_gap_pct = 10;
@@ -1168,14 +1504,22 @@ module vdcm_enc_tb;
     if (test_name == "test_mode") compose_middle_row();
     cycle_limit = longint'(total_blocks) * 16 * 6 + 40000;
 
-    // Reset both domains
+    // Count the watchdog from the start of this run
+    cycle_limit += cycle;
+  endtask
+
+  // Release both domains from reset
+  task automatic leave_reset();
     repeat (4) @(posedge pclk);
     change_presetn(1'b1);
     change_rst_n(1'b1);
     wait (!core_in_reset && core_reset_seen);
     repeat (2) @(posedge pclk);
     $display("out of reset at cycle %0d", cycle);
+  endtask
 
+  // Start the sequence of the run
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "narrow": run_narrow();
@@ -1184,11 +1528,85 @@ module vdcm_enc_tb;
       "clamp_row0": run_clamp_row0();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
+      "apb_reset_hold": run_apb_reset_hold();
+      "start_window": run_start_window();
       "apb": run_apb();
       "random": run_random();
       "test_mode": run_test_mode();
       default: run_simple(test_name);
     endcase
+  endtask
+
+  // Close a finished run and put both domains back into reset with the bench state of a new simulation
+  // The second run of a +then= pair starts from reset, so that flags and settings of the first run cannot reach it.
+  task automatic close_run();
+    cycle_limit = cycle + 20000;
+    wait_status(STATUS_BUSY, 32'h0, {test_name, " handover, BUSY"});
+    if (pix_valid || qp_valid || coef_valid)
+      fail($sformatf("%s handover: pix_valid=%b qp_valid=%b coef_valid=%b with the run finished", test_name, pix_valid,
+                     qp_valid, coef_valid));
+    if (pix_next != pix_end || qp_next != qp_end)
+      fail($sformatf("%s handover: %0d of %0d pixel beats and %0d of %0d QPs taken", test_name, pix_next, pix_end,
+                     qp_next, qp_end));
+
+    // Stop the streams and reset both domains
+    pix_end = 0;
+    qp_end = 0;
+    coef_hold = 1'b0;
+    test_mode = 1'b0;
+    fork
+      change_presetn(1'b0);
+      change_rst_n(1'b0);
+    join
+    wait (apb_in_reset && core_in_reset);
+    repeat (2) @(negedge clk);
+    if (pix_next != 0 || qp_next != 0 || coef_next != 0) fail("stream indexes not rewound by the core reset");
+
+    // Clear the bench state that a run leaves behind
+    pix_gap_pct = 0;
+    qp_gap_pct = 0;
+    coef_stall_pct = 0;
+    skip_begin = 0;
+    skip_end = 0;
+    geometry_hold_cycles = 0;
+    pix_stall_run = 0;
+    pix_accepted = 0;
+    stream_start_cycle = 0;
+    first_block_cycle = 0;
+    last_block_cycle = 0;
+    programmed_ctrl = 32'h0;
+    programmed_width = 32'd8;
+    programmed_height = 32'd2;
+    for (int k = 0; k < SLICE_MAX; k++) slice_go_time[k] = 0.0;
+  endtask
+
+  // Main sequence
+  initial begin
+    string then_name = "";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    if (then_name != "") $display("part 1 of 2: run %s, then run %s", test_name, then_name);
+
+    choose_run();
+    leave_reset();
+    run_test();
+
+    // Run the second part as a standalone run with its own case, settings and default seed
+    if (then_name != "" && !finished) begin
+      $display("run %s passed at cycle %0d", test_name, cycle);
+      close_run();
+      test_name = then_name;
+      seed = 1;
+      void'($urandom(seed));
+      $display("part 2 of 2: run %s, seed %0d, from reset at cycle %0d", test_name, seed, cycle);
+      choose_run();
+      leave_reset();
+      run_test();
+    end
 
     if (!finished) begin
       finished = 1'b1;
