@@ -3,6 +3,20 @@
 set report $::env(REPORTS_DIR)/5_1_grt_checks.rpt
 file delete -force $report
 
+# Repair setup again after the hold repair
+# The hold buffers, their legalisation and the incremental route cost up to 93 ps on the predictor paths in
+# run r40 (-19 ps after the setup repair, -112 ps at the end of the stage), so setup gets one more pass on the
+# final global route before the stage is judged. Hold is repaired again on the routed database.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  puts "post_global_route: setup repair after the hold repair"
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 # Report setup at the slow corner and hold at the fast corner
 puts "post_global_route: timing with global route parasitics"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
