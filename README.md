@@ -8,28 +8,40 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 
 ![Routed layout](doc/vdcm_enc_routed.png)
 
-The picture shows the final design of run r32, the base of release 1.1 (SRAM row along the south edge,
+The picture shows the final design of run r32, the base built from commit 44b57ae (SRAM row along the south edge,
 coefficient FIFO at the east edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by
 `scripts/layout_picture.py --routed` from the DEF of that database.
 
-Release 1.1 is in progress. Its base carries 347 spare cells in 33 groups, each group with its own tie cell
-(beside the clamp stage, beside the APB registers, beside each quantizer lane and on a grid over the logic), and
-the eco1 offset select, built in and held off by a tie cell. Both change orders are made on it in metal only:
-the same cells in the same places, fill included, with only metal and via layers changed (see Spare cells in the
-plan). The base, run r32, was built from synthesis at commit 151e9b7, its repair stage with the route procedures
-that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in `SIGNOFF PASS` in its recorded run (commit
-3546291) and in its release run (commit d04048b).
+The RTL and constraints of this commit have not yet been laid out to the end. They mend two faults at the ports
+and restore the SRAM margin of the plan:
 
-The change orders are `eco1`, the chroma AC rounding offset, and `eco2`, the sticky clamp flag, which is made
-on eco1's database. eco1 (run r37) moves the strap of the offset select from its low tie to the spare high tie
-and touches 4 cells by `eco/touched_cells.py`. eco2 (run r38) takes 7 spare flops and 31 spare gates into use
-and rewires 2 base cells, 40 cells touched. Both end in `SIGNOFF PASS` in their recorded runs (commit cd57a6c)
-with `base_layers`, the clock tree, ports, pins and outline frozen, and in their release runs (commit dc88356).
-`make views` built and checked the views of the base and of eco2 in the working build (commit 7fa2f4d), and
-the LEF of both is the same file. A `make signoff` from a clean checkout of commit 7fa2f4d (run r39) rebuilt
-the base's final database, netlist, DEF and SDC byte for byte equal to run r32's, and its GDS equal but for the
-date records. It was stopped in the base's project checks, before any sign-off run, so `make signoff` and
-`make views` have not been completed from a clean checkout for 1.1, and release 1.1 is not yet declared.
+- An APB access whose setup phase lies in a `presetn` reset, or whose access phase is held through one, now
+  completes at edge m+1 with the reset value of the addressed register and the error of its address and
+  direction (`rtl/apb_regs.sv`). It used to complete with 0 and no error.
+- A first beat taken in the clk cycle after a transfer that clears ENABLE now starts a slice with the geometry
+  held while ENABLE was 1 (`rtl/pix_in.sv`). It used to take the geometry of that transfer.
+- The fakeram macros' setup and hold checks now carry the 10% margin of their typical-only Liberty, as their
+  delays did (55 ps instead of 50 ps at every corner, in both SDC files).
+
+The testbench runs `apb_reset_hold` and `start_window` fail on the base RTL before the mends and pass on this RTL
+in every revision. The layout of the base from this RTL (run r40) passed global routing after a second setup repair
+in `flow/post_global_route.tcl` and was in its detailed route when this commit was made; see
+`runs/r40_port_mends.rst`. Until the base, eco1 and eco2 are laid out again and signed off, no layout of this
+RTL is signed off.
+
+The layouts signed off so far carry both faults and were checked against the macros' Liberty checks without the
+margin. Release 1.1's candidate is built from commit 44b57ae: its base carries 347 spare cells in 33 groups,
+each group with its own tie cell (beside the clamp stage, beside the APB registers, beside each quantizer lane
+and on a grid over the logic), and the eco1 offset select, built in and held off by a tie cell. Both change
+orders are made on it in metal only: the same cells in the same places, fill included, with only metal and via
+layers changed (see Spare cells in the plan). The base, run r32, was built from synthesis at commit 151e9b7,
+its repair stage with the route procedures that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in
+`SIGNOFF PASS` in its recorded run (commit 3546291) and in its release run (commit d04048b). eco1 (run r37)
+moves the strap of the offset select from its low tie to the spare high tie and touches 4 cells by
+`eco/touched_cells.py`. eco2 (run r38) takes 7 spare flops and 31 spare gates into use and rewires 2 base cells,
+40 cells touched. Both end in `SIGNOFF PASS` in their recorded runs (commit cd57a6c) with `base_layers`, the
+clock tree, ports, pins and outline frozen, and in their release runs (commit dc88356). Release 1.1 is not
+declared.
 
 Release 1.0 is commit 8089039, and it stays buildable from that commit. Its base (run r25) has no spare cells
 and no offset select, and its change orders add and resize cells: eco1 (run r28) added 117 cells and swapped 49
@@ -39,7 +51,13 @@ end in `SIGNOFF PASS` in a run with `--release` (the base at commit a833a1e, the
 
 ## Targets and results
 
-### Release 1.1
+The SRAM macros have a typical Liberty view only, which every corner uses with the 10% margin, so the setup,
+hold and power figures below are estimates.
+
+### Layouts of commit 44b57ae (release 1.1 candidate, before the port mends)
+
+These layouts were signed off with the 10% margin on the macros' delays only, not on their setup and hold
+checks.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -104,7 +122,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 | Command | What it does |
 |---|---|
 | `make model` | Checks the bit-exact model and its cases, and runs the line buffer's cycle-level model |
-| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | Builds the testbench with Verilator and runs its fourteen runs |
 | `make synth`, `make floorplan`, `make place` | Runs the flow to each stage, redoing a stage only when its inputs' content changed |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
@@ -179,3 +197,8 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 - Icarus cannot compile the RTL (unpacked array parameters), so the four-state reset check simulates the RTL as
   Yosys elaborates it.
 - A slice much wider than the one before it runs below one block every 16 cycles until its first line is in.
+- `start_window` cannot see at the ports that CTRL 0 and WIDTH 32 reach the core in one transfer. That they merge
+  is shown only by the RTL before the mend failing that variant with a 32-pixel slice. The sweep also relies on
+  the bench's clocks repeating their phase, every 10,000 clk cycles at the default periods.
+- `apb_reset_hold` checks the error response of writes held through `presetn`, but not whether a held write to a
+  read-write register takes effect, and it does not hold reads of STATUS or CLAMP_FLAG through the reset.
