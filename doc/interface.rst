@@ -468,8 +468,8 @@ STATUS (0x00C)
 The three bits are levels held in the core and read through two-flop synchronisers, so they lag the
 core by 2 to 3 ``pclk`` cycles. In the core each bit changes at most 2 ``clk`` cycles after the
 transfer that changes it: a slice's first beat, the last beat of its last block, a beat with a
-misplaced or missing flag, or a QP above 71. The sticky bits are cleared by STATUS_CLR or by ``rst_n``. They are
-not cleared by ``presetn`` alone, because they are held in the core.
+misplaced or missing flag, or a QP above 71. The sticky bits are cleared by STATUS_CLR or by
+``rst_n``. They are not cleared by ``presetn`` alone, because they are held in the core.
 
 STATUS_CLR (0x010)
 ------------------
@@ -545,10 +545,9 @@ at least 12 ``pclk`` + 12 ``clk`` cycles before that slice's first beat is offer
 
 No transfer is in flight when no write to CTRL, WIDTH, HEIGHT, STATUS_CLR or CLAMP_FLAG has ended its
 access phase in the 20 ``pclk`` + 20 ``clk`` cycles before, and neither reset is asserted, nor has been
-asserted or released, in that time. A
-write of 1 to a clear bit goes to the core with exactly one transfer. If a transfer is in flight, the
-clear goes with the next one, and further writes of 1 before that transfer starts merge into the same
-clear.
+asserted or released, in that time. A write of 1 to a clear bit goes to the core with exactly one
+transfer. If a transfer is in flight, the clear goes with the next one, and further writes of 1 before
+that transfer starts merge into the same clear.
 
 
 Resets
