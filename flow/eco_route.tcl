@@ -116,6 +116,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Lift the strap net's mark for the timing repair
+# In run r40 the setup repair connected a pin to the parted strap net, which the database refuses for a marked net
+# (ODB-0373), with the selects marked and with gate cloning off alike. The strap stays one net from its tie,
+# whatever the repair connects to it, so eco1's move of the tie still sets every load.
+set strap [[ord::get_db_block] findNet chroma_sixth_strap]
+$strap setDoNotTouch 0
+
 # Repair only what misses
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -setup_margin $setup_margin
@@ -123,6 +130,10 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
+$strap setDoNotTouch 1
+puts "eco_route: strap loads after repair: [lmap iterm [$strap getITerms] {
+  string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]"
 strap_tie
 
 # Legalise with every unchanged cell locked, so that only new and resized cells move

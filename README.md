@@ -25,9 +25,9 @@ and restore the SRAM margin of the plan:
 
 The testbench runs `apb_reset_hold` and `start_window` fail on the base RTL before the mends and pass on this RTL
 in every revision. The layout of the base from this RTL (run r40) passed global routing after a second setup repair
-in `flow/post_global_route.tcl` and was in its detailed route when this commit was made; see
-`runs/r40_port_mends.rst`. Until the base, eco1 and eco2 are laid out again and signed off, no layout of this
-RTL is signed off.
+in `flow/post_global_route.tcl` and detailed routing with no marker, and stopped in the repair stage's
+legalisation; see `runs/r40_port_mends.rst`. Until the base, eco1 and eco2 are laid out again and signed
+off, no layout of this RTL is signed off.
 
 The layouts signed off so far carry both faults and were checked against the macros' Liberty checks without the
 margin. Release 1.1's candidate is built from commit 44b57ae: its base carries 347 spare cells in 33 groups,
@@ -191,6 +191,13 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   sign-off run (about 14 GB) cannot share a 48 GB machine. In run r26 the kernel stopped the route. The
   metal-only route of a change order takes about 17 GB (runs r37 and r38). `make signoff` runs every stage and
   sign-off one after the other, which took about six hours from a clean checkout for release 1.0.
+- In run r40 the base's detailed route took 2 hours 17 minutes, against about 60 minutes in run r32, with about
+  as many hold buffers (11,495 and 11,005 after the tree). The cause was not found. The repair stage's full route
+  is likely to take as long, so the base alone now takes over five hours from synthesis.
+- The repair stage lifts the strap net's mark for its timing repair, because in run r40 the repair swapped the
+  strap to another pin of a select and cloned that select, which the database refuses for a marked net. The
+  select then differs from the plan's single gate. The stage's legalisation then failed on one resized cell
+  (run r40), which was not looked into.
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
