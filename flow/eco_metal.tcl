@@ -119,31 +119,11 @@ foreach name [lsort -unique [concat $::eco_changed_nets $access_nets]] {
 puts "eco_metal: wires of [llength $rerouted] changed nets destroyed"
 global_route -end_incremental
 
-# Give the clock nets' non-default rules the LEF spacing for the route
-# On the reloaded base wires the router applies a rule's double spacing at the clock pins that the base route
-# reached under the LEF rule. On run r32's layout that gave 425 M1 and M2 spacing markers against the supply rails
-# that no pass removed, and every pass reworked each tile that held one, about 16 minutes a pass. With the LEF
-# spacing the router works only where a changed net needs it, and new wires keep the spacing to clock wires that
-# the sign-off holds those nets to. The rules stay on their nets, so the router writes the clock wires back under
-# them, and their spacing is set back after the route.
-set rule_spacings {}
-foreach rule [$block getNonDefaultRules] {
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} continue
-    lappend rule_spacings $layer_rule [$layer_rule getSpacing]
-    $layer_rule setSpacing [$layer getSpacing]
-  }
-}
-puts "eco_metal: [expr {[llength $rule_spacings] / 2}] layer rules of the non-default rules at the LEF spacing for the route"
-
-# Route the changed nets with the detailed route stage's options
+# Route the changed nets with the detailed route stage's options and the clock rules at the LEF spacing
 # Every other net keeps its wire, so the router works only where a changed net has no route.
+set rule_spacings [rules_at_lef_spacing eco_metal]
 route_or_list_access eco_metal [route_options 0]
-foreach {layer_rule spacing} $rule_spacings {
-  $layer_rule setSpacing $spacing
-}
+restore_rule_spacing $rule_spacings
 if {![design_is_routed]} {
   error "eco_metal: the changed design has unrouted nets"
 }

@@ -116,46 +116,83 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Lift the strap net's mark for the timing repair
-# In run r40 the setup repair connected a pin to the parted strap net, which the database refuses for a marked net
-# (ODB-0373), with the selects marked and with gate cloning off alike. The strap stays one net from its tie,
-# whatever the repair connects to it, so eco1's move of the tie still sets every load.
-set strap [[ord::get_db_block] findNet chroma_sixth_strap]
-$strap setDoNotTouch 0
+# Legalise with every unchanged cell locked, so that only new and changed cells move
+# No padding is kept beside the cells here. With it, the cells that run r40's repair sized up in the predictor's
+# cluster found no room and moved up to 21 um, and the padding did not change the M1 markers of run r19's route.
+proc legalise_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict get $before $name] ne $now} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
-# Repair only what misses
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin $setup_margin
+# Estimate the nets of each cell that the legaliser moved again from placement
+# The repair times a cell where it leaves it, and a moved cell keeps the parasitics of its old place otherwise.
+proc estimate_moved {places} {
+  set moved 0
+  set farthest 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} continue
+    lassign [dict get $places $name] x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+    if {$distance == 0} continue
+    incr moved
+    set farthest [expr {max($farthest, $distance)}]
+    foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+  return [list $moved $farthest]
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-  repair_timing -hold -hold_margin $hold_margin
+
+# Repair what misses, legalise, and repair again what the moves cost, for at most three rounds
+# The repair runs without pin swaps or gate clones, and the strap net keeps its mark, so that its four selects
+# stay the only loads that eco1 moves. In run r40 the setup repair swapped the strap onto another pin, which the
+# database refuses on a marked net (ODB-0373), and with the mark lifted it cloned a select onto the strap.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  legalise_changed $before
+  lassign [estimate_moved $places] moved farthest
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco_route: round %d: %d cells moved by legalisation, farthest %.1f um; worst setup %.1f ps, worst hold %.1f ps" \
+    $round $moved $farthest $setup $hold]
+  # Stop once the moves leave half the margin
+  if {$setup >= $setup_margin / 2 && $hold >= 0} break
 }
-$strap setDoNotTouch 1
+check_placement -verbose
+
+set strap [$block findNet chroma_sixth_strap]
 puts "eco_route: strap loads after repair: [lmap iterm [$strap getITerms] {
   string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }]"
 strap_tie
-
-# Legalise with every unchanged cell locked, so that only new and resized cells move
-# Keep the placement stage's free site beside each cell: without it, run r19a's repaired cells abutted their
-# neighbours, and its route kept 326 M1 spacing markers through every pass.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict get $before $name] ne $now} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Destroy the wires of each signal net on a new, moved or resized cell
 set touched [dict create]
@@ -195,23 +232,10 @@ puts $out "== repair: $changed cells new, moved or resized; wires of $destroyed 
 close $out
 global_route -end_incremental
 
-# Destroy the wires of every other signal net, and route the whole design again from the kept guides
-# On a database that holds routing, the router's incremental passes visit every tile of the die all the same, and
-# in runs r18 and r19 their first two passes (31 minutes) ended with 600 markers, 326 to 334 of them M1 spacing
-# that no pass reduced. A full route from the global route's guides converges as the routing stage did. Only the
-# nets of changed cells have new guides, so the other nets keep their routes' topology.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "eco_route: wires of $cleared more nets destroyed for a full route"
-
-# Route with the detailed route stage's own options
+# Route the changed nets with the detailed route stage's options and the clock rules at the LEF spacing
+# Every other net keeps its wire. Before the rules were relaxed, the incremental routes of runs r18 and r19 kept 326
+# to 334 M1 spacing markers, so the stage routed the whole design again, which took over two hours in run r40.
+set rule_spacings [rules_at_lef_spacing eco_route]
 set route_args [route_options 1]
 route_or_list_access eco_route $route_args
 
@@ -219,6 +243,7 @@ route_or_list_access eco_route $route_args
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
+restore_rule_spacing $rule_spacings
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

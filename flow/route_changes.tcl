@@ -63,3 +63,31 @@ proc route_or_list_access {stage options} {
   puts "$stage: access retry: [llength $nets] nets without pin access ([join $nets { }]) listed for the next attempt"
   exit 1
 }
+
+# Give the clock nets' non-default rules the LEF spacing for a route on a routed database
+# On the reloaded wires the router applies a rule's double spacing at the clock pins that the first route reached
+# under the LEF rule. On run r32's layout that gave 425 M1 and M2 spacing markers against the supply rails that no
+# pass removed, and every pass reworked each tile that held one, about 16 minutes a pass. With the LEF spacing the
+# router works only where a changed net needs it, and new wires keep the spacing to clock wires that the sign-off
+# holds those nets to. The rules stay on their nets, so the router writes the clock wires back under them.
+proc rules_at_lef_spacing {stage} {
+  set spacings {}
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      lappend spacings $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+  puts "$stage: [expr {[llength $spacings] / 2}] layer rules of the non-default rules at the LEF spacing for the route"
+  return $spacings
+}
+
+# Set each rule's own spacing back after the route
+proc restore_rule_spacing {spacings} {
+  foreach {layer_rule spacing} $spacings {
+    $layer_rule setSpacing $spacing
+  }
+}
