@@ -27,11 +27,51 @@ read_sdc $::env(FLOW_SDC_FILE)
 # Swap cells on the worst setup paths to the SLVT flavour of the same cell
 # The full route after the repair stage's repair moves paths by a few picoseconds, and a new route would move them
 # again. A cell's R, L and SL flavours share one layout apart from the implant layers, so a swap needs no routing.
-# Registers, clock cells and do-not-touch cells (spare cells and the strap ties) keep their flavour, and a round
-# that costs hold is taken back.
+# Clock cells and do-not-touch cells (spare cells and the strap ties) keep their flavour, and so does a register
+# unless a failing path starts at it. In run r40 the last path that missed, by 1.6 ps, held only SLVT gates behind
+# its LVT launch register. A round that costs hold is taken back.
 set setup_margin 5
 set db [ord::get_db]
 set swapped {}
+
+# Swap the drivers of pins near the slew limit to SLVT
+# The repair stage's route lengthens some wires after its slew repair, and in run r40 six pins of the pixel input
+# stayed up to 28.8 ps over the 320 ps limit. The faster flavour drives the same wire with a sharper edge. Registers
+# count as drivers too, and the batch is taken back if a faster clock-to-output breaks hold.
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition 300 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set batch [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $slew_report] {
+  set net [[sta::find_pin $name] net]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {$inst eq "NULL" || [dict exists $batch [$inst getName]] || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t)_(R|L)$} $master - stem]} continue
+    set faster [$db findMaster ${stem}_SL]
+    if {$faster eq "NULL"} continue
+    dict set batch [$inst getName] [list $inst $master]
+    $inst swapMaster $faster
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[dict size $batch] && [sta::time_sta_ui [sta::worst_slack_cmd min]] < min($hold, 0)} {
+  dict for {name entry} $batch {
+    lassign $entry inst master
+    $inst swapMaster [$db findMaster $master]
+  }
+  puts "eco_vt_swap: the slew swaps took hold below [format %.1f [expr {min($hold, 0)}]] ps, taken back"
+} else {
+  puts "eco_vt_swap: [dict size $batch] drivers of pins over 300 ps of slew swapped to SLVT"
+  dict for {name entry} $batch {
+    lappend swapped $name
+  }
+}
+
 for {set round 1} {$round <= 8} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -46,7 +86,8 @@ for {set round 1} {$round <= 8} {incr round} {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [dict exists $batch [$inst getName]] || [$inst isDoNotTouch]} continue
       set master [[$inst getMaster] getName]
-      if {[$inst findITerm CLK] ne "NULL" || [string match {*BUF*} $master] && [[$inst findITerm Y] getNet] ne "NULL" &&
+      if {[$inst findITerm CLK] ne "NULL" && ([string match ICG* $master] || [get_property $pin direction] ne "output")} continue
+      if {[string match {*BUF*} $master] && [[$inst findITerm Y] getNet] ne "NULL" &&
           [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} continue
       if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $master - stem]} continue
       set faster [$db findMaster ${stem}_SL]
