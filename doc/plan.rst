@@ -1014,26 +1014,39 @@ Repair after routing
 
 Setup, hold and slew misses that remain on the routed database are repaired there by a scripted stage
 (``make eco``), not by a new placement. The stage reads the sign-off's own extraction of the filled routed
-database at SS and FF. With nothing missed it writes the database unchanged. Otherwise it lifts the case
-analysis on ``scan_en`` and ``test_mode`` for the slew repair, repairs setup and hold where they miss, and
-legalises with every unchanged cell locked and the placement stage's free site beside each cell. The base is
-repaired to 25 ps of setup and 15 ps of hold, because in run r21 the new route after a repair to 5 ps moved the
-repaired paths by 22 ps of setup and 10 ps of hold. In run r25 the stage read -76.7 ps of setup and -9.3 ps of hold in the
-sign-off's extraction, and resized 134 cells and added 9 buffers and 1,719 hold buffers (2,034 cells new, moved
-or resized) to reach +25.2 ps and +15.0 ps. After the full route the flow's extraction read -25.2 ps and
-+12.5 ps.
+database at SS and FF. With nothing missed it writes the database unchanged. Otherwise it mends the clock tree
+where the routed tree misses the sign-off's clock limits, repairs slew with the case analysis on ``scan_en`` and
+``test_mode`` lifted, repairs setup and hold where they miss, and legalises with every unchanged cell locked.
+The base is repaired to 25 ps of setup and 15 ps of hold by estimate, because the route of the changed nets
+takes much of that back (in run r40 the repaired design read -43.7 ps after its route).
 
-It then updates the global route of the nets on new, moved or resized cells, destroys every signal wire and
-routes the whole design again from the kept guides. The final stage reads its result. In release 1.0 the same
-stage applied the change orders. From release 1.1 on they are made in metal only by ``flow/eco_metal.tcl`` (see
-Spare cells), which repairs nothing and routes only the changed nets.
+Two clock mends are made on the routed tree, each from a miss of run r40 that the clock tree stage's placement
+estimate did not show:
 
-The full route is deliberate. On a database that already holds routing, the detailed router's incremental passes
-visit every worker tile of the die all the same, and in runs r18 and r19a the first two took 31 minutes and
-left some 600 markers, 326 to 334 of them M1 spacing that no pass reduced. A full route from the guides
-converged in 56 minutes in run r19, as the routing stage does. Should the router still stop on a pin that lost
-its access points (DRT-1231), the stage lists that pin's net, and the Makefile runs it again with the net's
-wires destroyed, up to four times. No run has needed that yet, so the path is untried.
+- A leaf of port registers whose input arrives more than 40 ps after that of a leaf of the same clock within
+  20 um takes that leaf's input net, and a repeater left with no load is removed. In run r40 the pass-through
+  registers of ``clkbuf_leaf_149_clk_regs`` came 58.1 ps after the mean, against the port skew limit of 45.5 ps.
+- A register leaf that also carries SRAM clock pins, and whose register pins pass 75 ps of slew at SS, gives
+  those pins a buffer of their own on its input net. In run r40 ``clkbuf_leaf_136_clk_regs`` gave 68.6 ps at TT
+  against the limit of 60 ps, and 90.0 ps at SS.
+
+The timing repair runs without pin swaps or gate clones, so that the four selects of the chroma offset stay
+the only loads of its strap (see Spare cells). The nets that miss the slew limit on their routed wires are listed
+before the slew repair, which judges a changed net by its placement estimate, and repaired again with 40% of
+margin and a buffer at least every 30 um. In run r40 the nets that it had repaired without that step still read
+up to 0.413 ns against 0.32 ns.
+
+The legalisation keeps no free site beside the cells. With the placement stage's padding, cells that the repair
+had sized up in the predictor's cluster moved up to 21 um in run r40, and that route read -63.9 ps.
+
+It then updates the global route of the nets on new, moved or resized cells and of the changed clock nets,
+destroys their wires, and routes them with every other wire kept, with the clock rules at the LEF spacing as in a
+metal-only change order (see Spare cells). In run r40 the route of 239 nets took four passes and about 25
+minutes, against over two hours for a route of the whole design. Should the router stop on a pin that lost its
+access points (DRT-1231), the stage lists that pin's net, and the Makefile runs it again with the net's wires
+destroyed, up to four times. No run has needed that yet, so the path is untried. The final stage reads its
+result. In release 1.0 the same stage applied the change orders. From release 1.1 on they are made in metal only
+by ``flow/eco_metal.tcl`` (see Spare cells), which repairs nothing and routes only the changed nets.
 
 A last stage swaps cells on the paths that still miss setup after the route to their SLVT flavour, with the
 repair stage's extraction. The R, L and SL flavours of an ASAP7 cell share one layout apart from the implant
@@ -1051,9 +1064,10 @@ placement, and every other net keeps the sign-off's parasitics. The sign-off's e
 net and only the old wire of a changed one, so in run r20 the repair saw no wire on a tap net of 30 loads and
 left it at 215 ps of slew. The estimate also gives the nets that the repair itself makes a wire.
 
-The stage moves no clock cell. The repair of far clock pins belongs to the clock tree script (see Clock gating),
-because run r19 made it here with the parasitics of the old clock wires and its hold repair did not see the
-moved trees.
+The repair of far clock pins belongs to the clock tree script (see Clock gating), because run r19 made it here
+with the parasitics of the old clock wires and its hold repair did not see the moved trees. The two clock mends
+above reconnect a leaf and add buffers on the routed tree, and the stage's hold repair sees their arrivals only
+as far as the old extraction of the changed clock nets allows. The sign-off after the route is what counts.
 
 
 ECO readiness

@@ -118,7 +118,7 @@ does not honour an instance's mark for these moves, and the second attempt presu
 is no longer the single gate that the plan describes. Running the repair with both ``-skip_pin_swap`` and
 ``-skip_gate_cloning`` and the mark kept was not tried.
 
-The stage then stopped in its legalisation, where every unchanged cell is locked:
+That attempt then stopped in its legalisation, where every unchanged cell is locked:
 
 .. code-block:: text
 
@@ -126,13 +126,118 @@ The stage then stopped in its legalisation, where every unchanged cell is locked
    [INFO DPL-0035]  _079408_
    [ERROR DPL-0036] Detailed placement failed.
 
-One of the 105 new or resized cells found no free site. This was not looked into.
+``_079408_`` is an INVx4 that the repair sized up to INVx8. The failure did not come back in any later attempt,
+and its cause was not found.
 
-What was not done
------------------
+Repair stage, commit 34a8f61
+----------------------------
 
-The repair stage's legalisation and full route, the Vt swap, the final stage, the sign-off runs of the base, eco1
-and eco2, and the change orders' metal-only routes on the new base were not reached in this run. eco1's and
-eco2's synthesis ran (3.6 minutes each). The cause of the slow route was not found. The hold buffers are not it:
-the same trace on the tree database of commit 44b57ae, rebuilt to the tree stage at four threads, counts 11,005
-(4,921 at scan inputs, 1,067 at macro pins), against 11,495 here.
+Three changes make the stage finish, each from what the attempts above showed.
+
+- The repair runs with ``-skip_pin_swap -skip_gate_cloning`` and the strap net keeps its mark. It then ran
+  through with the strap on pin B of its four selects and no clone. It reached +25.0 ps by its own estimate with
+  87 cells resized (57 of them to a faster Vt) and 15 buffers inserted.
+- The legalisation keeps no padding beside the cells. Copies of the stage that stopped after legalisation
+  measured how far it moved the cells that the repair had left in place:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Legalisation
+       - Existing cells moved
+       - Moved more than 2 um
+       - Farthest
+     * - unchanged cells locked, padding of one site (before)
+       - 40
+       - 30
+       - 21.3 um
+     * - unchanged cells locked, no padding (now)
+       - 18
+       - 3
+       - 12.8 um
+     * - nothing locked, padding of one site
+       - 945
+       - 204
+       - 6.4 um
+
+  The padding was added after run r19a, but run r19b showed that it did not change that route's M1 markers. The
+  first build of the stage, with the padding, moved the BUFx4 ``place8253`` (sized up to BUFx6f) 11.6 um from
+  its loads, and its routed result read -63.9 ps on ``u_predictor.prep_sum[12]``.
+- The stage routes only the nets of new, moved or resized cells and keeps every other wire, with the clock
+  rules at the LEF spacing, as the metal-only change orders do. The procedures that set the spacing and put it
+  back moved to ``flow/route_changes.tcl``. The route of 227 nets took four passes and 23 minutes:
+
+  .. code-block:: text
+
+     [INFO DRT-0199]   Number of violations = 1580.
+     [INFO DRT-0199]   Number of violations = 81.
+     [INFO DRT-0199]   Number of violations = 39.
+     [INFO DRT-0199]   Number of violations = 0.
+
+The routed result missed by 43.7 ps on paths from ``u_predictor.late_above`` through its 88-load buffer
+``place8315`` (80.9 fF, 113 ps of slew). The Vt swap stage closed it:
+
+.. code-block:: text
+
+   eco_route: routed, flow extraction, after repair: worst setup -43.7 ps, worst hold 0.1 ps
+   eco_vt_swap: round 1, 138 cells swapped to SLVT
+   eco_vt_swap: round 2, worst setup -7.4 ps, worst hold 0.1 ps
+   eco_vt_swap: 165 cells swapped, worst setup 1.7 ps, worst hold 0.1 ps
+
+The flow's extraction and the sign-off's gave exactly the same worst setup and hold on the routed
+database before repair (-54.3 ps and +0.1 ps), so the stage's figures stand for the sign-off's.
+
+A step that estimated the nets of each cell that the legaliser moved again from placement
+(``est::estimate_parasitic_net``) left every slack unchanged, so it did not work. It ran in this build and was
+taken out afterwards. Placement estimates on every net gave +21.1 ps after legalisation, so the 65 ps between the
+repair's estimate and the routed result come from the route of the changed nets and not from the moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Setup at SS
+     - Hold
+     - Route of the stage
+   * - first attempt (padding, full route)
+     - not reached
+     - not reached
+     - stopped in legalisation
+   * - padding, changed nets only
+     - -63.9 ps; -34.3 ps after the Vt swap
+     - -0.1 ps
+     - 4 passes, 23 min
+   * - no padding, changed nets only (34a8f61)
+     - -43.7 ps; +1.7 ps after the Vt swap
+     - +0.1 ps
+     - 4 passes, 23 min
+
+Sign-off of the 34a8f61 base
+----------------------------
+
+The recorded sign-off (``signoff run signoff/vdcm_enc.toml --record``, seven jobs, 39 minutes) passed setup at
++1.7 ps and hold at +0.1 ps, with equivalence, LVS, DRC, routing, the grid and IR drop, power (75.26 mW), bench,
+coverage and mutants. It failed two groups:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed
+     fail port_skew/func/SS/clk: 0.058112 ns (at most 0.04545), u_pass_through.pt_out[169]$_DFF_P_/CLK at 0.4771,
+       mean 0.419; 3 of 1144 port registers over
+     fail slew/func/TT: 68.587 ps (at most 60), u_recon_loop.u_inv_xform.inv_valid$_SDFF_PN0_/CLK; 2 of 10757 pins over
+   FAIL  electrical   9 of 13 items passed
+     fail slew/func/SS: 18 pins over; worst _113411_/A 0.4131 ns (at most 0.32), _113405_/A 0.4052 ns (at most 0.32)
+   SIGNOFF FAIL vdcm_enc (not signed off): 26 passed; failed: clocks, electrical
+
+- Port skew. The three late registers hang on ``clkbuf_leaf_149_clk_regs`` in the south channel, driven through
+  the repeater ``wire9240`` 72 um away from a level-4 buffer over 100 um to the west. Its input arrives 75.9 ps
+  after that of ``clkbuf_leaf_145_clk_regs``, 4.6 um from it, which the clock tree stage had already driven from
+  one level higher (30.8 ps late by its estimate). Leaf 149 stayed under that stage's 30 ps threshold.
+- Clock slew. ``clkbuf_leaf_136_clk_regs`` drives six registers beside it and the clock pins of two recon
+  buffer SRAMs some 30 um away. Its output reads 79.6 ps at SS and its register pins up to 90.0 ps.
+- Slew. The 18 pins lie on nets of 27 to 74 um in the pixel input, driven by INVx1 to BUFx2 cells. They already
+  missed on the routed database before repair (69 misses, ``_113411_/A`` at 0.518 ns). ``repair_design`` sized or
+  buffered them to meet its placement estimate, and their routes read up to 0.413 ns.
+
+Commit f71511e adds a mend for each to the repair stage, before its timing repair, and rebuilds the base from
+the routed database.

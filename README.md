@@ -172,11 +172,10 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   takes some 600 ps at SS in the placement estimate, against the 10 ns test period.
 - The clock gate delay buffers of `flow/post_cts.tcl` share their names with their output nets, which the
   sign-off's netlist cannot hold. The repair stage renames the nets.
-- The repair stage routes the whole design again from the global route's guides after it repairs (about 55
-  minutes in run r32), because its incremental detailed route visited every tile of the die in each pass and kept
-  326 to 334 M1 spacing markers through two passes (runs r18 and r19a). The new route moves repaired paths by up
-  to 22 ps of setup and 10 ps of hold (run r21), so the base is repaired to 25 ps and 15 ps. The stage repairs
-  only what misses, so run r32, whose routed database met hold, keeps +1.6 ps of hold at FF.
+- The repair stage repairs to 25 ps of setup and 15 ps of hold by estimate and routes only the nets of changed
+  cells. The route of those nets takes back much of the margin: in run r40 the repaired design read -43.7 ps
+  after its route, and the Vt swap stage that follows brought it to +1.7 ps. The stage repairs hold only where
+  it misses, so the base keeps +0.1 ps of hold by that stage's own reading.
 - A metal-only change order routes with the clock nets' non-default rules at the LEF spacing, and sets them
   back afterwards, because the router reads the base's clock pin segments under the doubled spacing and marks
   them against the supply rails (425 markers that no pass removed in runs r33 and r34). New wires can therefore
@@ -192,12 +191,13 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   metal-only route of a change order takes about 17 GB (runs r37 and r38). `make signoff` runs every stage and
   sign-off one after the other, which took about six hours from a clean checkout for release 1.0.
 - In run r40 the base's detailed route took 2 hours 17 minutes, against about 60 minutes in run r32, with about
-  as many hold buffers (11,495 and 11,005 after the tree). The cause was not found. The repair stage's full route
-  is likely to take as long, so the base alone now takes over five hours from synthesis.
-- The repair stage lifts the strap net's mark for its timing repair, because in run r40 the repair swapped the
-  strap to another pin of a select and cloned that select, which the database refuses for a marked net. The
-  select then differs from the plan's single gate. The stage's legalisation then failed on one resized cell
-  (run r40), which was not looked into.
+  as many hold buffers (11,495 and 11,005 after the tree). The cause was not found.
+- The repair stage's timing repair runs without pin swaps or gate clones, because in run r40 it swapped the strap
+  of the offset select onto another pin and cloned a select, which the database refuses for the marked strap
+  net. One attempt of that run stopped in the stage's legalisation on one resized cell (DPL-0036), which did not
+  recur and was not looked into.
+- The repair stage's estimate of a repaired net misses its routed slew. It repairs the nets that miss on their
+  routed wires again with 40% of margin and a buffer at least every 30 um, a setting taken from one run (r40).
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
