@@ -110,18 +110,18 @@ they are written into the constraints of each corner as ``set_clock_latency``.
      - TT
      - FF
    * - ``clk``
-     - 425.1 ps
-     - 319.2 ps
-     - 259.9 ps
+     - 419.0 ps
+     - 315.4 ps
+     - 257.6 ps
    * - ``pclk``
-     - 85.6 ps
-     - 60.9 ps
-     - 47.3 ps
+     - 87.8 ps
+     - 62.8 ps
+     - 49.0 ps
 
-The table gives the sign-off run of run r25, with the BUFx2 driver of the sign-off constraints on the pin, so
+The table gives the sign-off run of run r40, with the BUFx2 driver of the sign-off constraints on the pin, so
 the constraints that ``make views`` writes without that driver carry slightly smaller figures. The sign-off
-holds the port registers within 5% of the period (45.5 ps) of the mean. In run r25 the latest port register of
-``clk`` is 43.6 ps after the mean at SS.
+holds the port registers within 5% of the period (45.5 ps) of the mean. In run r40 no port register of ``clk`` is
+more than 35.6 ps from the mean.
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0. In scan shift both are 1, both clocks run
 at 10 ns, and the block shifts 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 holds the ``pclk``
@@ -275,11 +275,14 @@ and 1 mW for each 128x64 macro.
    * - 1.31% (9.2 mV) and 2.66% (18.6 mV)
      - M8 at 10.8 um, M9 at 21.6 um
      - Sign-off run of run r25
+   * - 1.31% (9.2 mV) and 2.53% (17.7 mV)
+     - M8 at 10.8 um, M9 at 21.6 um
+     - Sign-off run of run r40
 
-On the layout of run r25 the worst VDD point is the FIFO macro at the east edge (268.2, 116.6 um) and the worst
-VSS point a clock leaf buffer of the second pass-through stage at the south edge (146.7, 5.4 um). On the bench
-workload the block draws 75.1 mW at TT, 53.0 mW of it in the macros (sign-off run of run r25), which is about
-107 mA a rail at 0.7 V.
+On the layout of run r40 the worst VDD point is the FIFO macro at the east edge (268.2, 116.6 um) and the worst
+VSS point lies beside the clock leaves of the second pass-through stage at the south edge (147.1, 4.3 um). On the
+bench workload the block draws 75.3 mW at TT, 53.0 mW of it in the macros (sign-off run of run r40), which is about
+108 mA a rail at 0.7 V.
 
 
 Views

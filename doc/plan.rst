@@ -1018,7 +1018,7 @@ database at SS and FF. With nothing missed it writes the database unchanged. Oth
 where the routed tree misses the sign-off's clock limits, repairs slew with the case analysis on ``scan_en`` and
 ``test_mode`` lifted, repairs setup and hold where they miss, and legalises with every unchanged cell locked.
 The base is repaired to 25 ps of setup and 15 ps of hold by estimate, because the route of the changed nets
-takes much of that back (in run r40 the repaired design read -43.7 ps after its route).
+takes much of that back (in run r40 the repaired design read -49.2 ps after its route).
 
 Two clock mends are made on the routed tree, each from a miss of run r40 that the clock tree stage's placement
 estimate did not show:
@@ -1041,19 +1041,19 @@ had sized up in the predictor's cluster moved up to 21 um in run r40, and that r
 
 It then updates the global route of the nets on new, moved or resized cells and of the changed clock nets,
 destroys their wires, and routes them with every other wire kept, with the clock rules at the LEF spacing as in a
-metal-only change order (see Spare cells). In run r40 the route of 239 nets took four passes and about 25
-minutes, against over two hours for a route of the whole design. Should the router stop on a pin that lost its
+metal-only change order (see Spare cells). In run r40 the route of 270 nets took four passes and 21 minutes,
+against over two hours for a route of the whole design. Should the router stop on a pin that lost its
 access points (DRT-1231), the stage lists that pin's net, and the Makefile runs it again with the net's wires
 destroyed, up to four times. No run has needed that yet, so the path is untried. The final stage reads its
 result. In release 1.0 the same stage applied the change orders. From release 1.1 on they are made in metal only
 by ``flow/eco_metal.tcl`` (see Spare cells), which repairs nothing and routes only the changed nets.
 
-A last stage swaps cells on the paths that still miss setup after the route to their SLVT flavour, with the
-repair stage's extraction. The R, L and SL flavours of an ASAP7 cell share one layout apart from the implant
-layers, so the swap needs no routing, and a round that costs hold is taken back. Registers and clock cells keep
-their flavour in the setup rounds. In run r25 it swapped 50 cells and took setup in the flow's extraction from
--25.2 ps to +8.1 ps. In release 1.0 the change orders also ran this stage, with a step that swapped the drivers
-of pins near the slew limit (runs r26 and r28). A metal-only change order swaps nothing, so the step is gone.
+A last stage swaps cells to their SLVT flavour, with the repair stage's extraction. The R, L and SL flavours of an
+ASAP7 cell share one layout apart from the implant layers, so the swap needs no routing. It first swaps the
+drivers of pins over 300 ps of slew, then the cells on the paths that still miss setup, each batch taken back if
+it costs hold. Clock cells keep their flavour, and so does a register unless a failing path starts at it. In run
+r40 it swapped 11 drivers for slew and 131 cells on paths, and took setup in the flow's extraction from -49.2 ps
+to +8.0 ps with hold at +0.9 ps. A metal-only change order swaps nothing.
 
 The stage writes its database before it extracts the repaired wires for its own report, because extraction
 rewrites the wires of every net and drops the detailed router's patch shapes. In run r12 the database was

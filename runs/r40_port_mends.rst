@@ -241,3 +241,88 @@ coverage and mutants. It failed two groups:
 
 Commit f71511e adds a mend for each to the repair stage, before its timing repair, and rebuilds the base from
 the routed database.
+
+Repair stage, commits f71511e and d45b3fe
+-----------------------------------------
+
+The stage now mends the clock tree before its repair, and repairs the listed slew nets again:
+
+.. code-block:: text
+
+   eco_route: clkbuf_leaf_149_clk_regs 75.9 ps late at its input, now driven beside clkbuf_leaf_145_clk_regs
+     from clknet_3_4_0_clk_regs
+   eco_route: wire9240 removed with no load left
+   eco_route: clkbuf_leaf_139_clk_regs 76.5 ps of clock slew at SS, its 2 SRAM clock pins now on
+     clkbuf_leaf_139_clk_regs_sram
+   eco_route: clkbuf_leaf_136_clk_regs 90.0 ps of clock slew at SS, its 2 SRAM clock pins now on
+     clkbuf_leaf_136_clk_regs_sram
+   eco_route: 20 nets miss the slew limit on their routed wires
+   eco_route: 154 cells new, moved or resized; wires of 270 nets destroyed
+   [INFO DRT-0199]   Number of violations = 1930.  (then 102, 53, 0; 21 minutes)
+   eco_route: routed, flow extraction, after repair: worst setup -49.2 ps, worst hold 0.9 ps
+   eco_route: 6 slew and capacitance misses after repair
+
+The leaf rule was tried first without a check of the other leaf's loads. It then matched 43 leaves, most of them
+beside the clock gates' delay buffers near the root, so a leaf now counts only when every clock pin that it drives
+is a register's.
+
+The Vt swap stage stopped at -1.6 ps. The last failing path, from ``u_predictor.late_above`` to
+``u_predictor.p1[3][32]``, held only SLVT gates behind its LVT launch register (73.7 ps from clock to output), and
+six pins of the pixel input stayed up to 348.8 ps of slew. Commit d45b3fe lets the stage swap a register that a
+failing path starts at, and first swaps the drivers of pins over 300 ps of slew:
+
+.. code-block:: text
+
+   eco_vt_swap: 11 drivers of pins over 300 ps of slew swapped to SLVT
+   eco_vt_swap: round 1, worst setup -49.1 ps, worst hold 0.9 ps
+   eco_vt_swap: round 2, worst setup -0.4 ps, worst hold 0.9 ps
+   eco_vt_swap: 142 cells swapped, worst setup 8.0 ps, worst hold 0.9 ps
+
+The recorded sign-off of the final database (``signoff run signoff/vdcm_enc.toml --record``, commit d45b3fe, seven
+jobs, 35 minutes) passed every item:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF PASS vdcm_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - 34a8f61 base
+     - d45b3fe base
+   * - Setup at SS
+     - +1.7 ps
+     - +8.0 ps
+   * - Hold at FF
+     - +0.1 ps
+     - +1.0 ps
+   * - Port skew (limit 45.5 ps)
+     - 58.1 ps
+     - 35.6 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 68.6 ps
+     - 39.1 ps
+   * - Pins over the slew limit at SS
+     - 18
+     - 0
+   * - Power at TT
+     - 75.26 mW
+     - 75.25 mW
+   * - IR drop, VSS
+     - 2.53%
+     - 2.53%
+
+``make check-scan`` shifted 16 chains of 10,757 flops, and ``make check-vt`` counted 14.15% SLVT cells of 91,349.
+
+What was not done
+-----------------
+
+The whole base was not rebuilt from synthesis with the final flow: synthesis to detailed routing ran at commit
+7ed7b28 (those stages have not changed since), and the repair stage and the stages after it at commit d45b3fe. The
+cause of the slow detailed route (2 hours 17 minutes) was not found. The DPL-0036 of the first repair attempt did
+not recur and was not looked into. The clock tree stage's threshold for a late leaf was left as it is, so a new
+tree can again leave a late leaf for the repair stage to mend.

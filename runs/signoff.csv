@@ -1,19 +1,19 @@
 name,figure,value
 vdcm_enc,bench_cycles_per_block,16
 vdcm_enc,bench_narrow_cycles_per_block,16
-vdcm_enc,cell_area_um2,11746.7
+vdcm_enc,cell_area_um2,11749
 vdcm_enc,core_area_um2,46606.1
 vdcm_enc,die_area_um2,48544
 vdcm_enc,excepted_endpoints,128
 vdcm_enc,exceptions,16
-vdcm_enc,hold_slack_ns,8.7e-05
+vdcm_enc,hold_slack_ns,0.00095
 vdcm_enc,max_delays_ns,10.909
 vdcm_enc,period_ns,0.909
-vdcm_enc,power_mw,75.2601
-vdcm_enc,setup_slack_ns,0.001706
+vdcm_enc,power_mw,75.2539
+vdcm_enc,setup_slack_ns,0.008016
 vdcm_enc,synth_cells,74686
 vdcm_enc,timed_endpoints,46314
-vdcm_enc,wire_length_um,693167
+vdcm_enc,wire_length_um,692433
 vdcm_enc-eco1,bench_cycles_per_block,16
 vdcm_enc-eco1,cell_area_um2,11721.9
 vdcm_enc-eco1,core_area_um2,46606.1

@@ -8,33 +8,22 @@ OpenROAD-flow-scripts, with eight 256x128 and two 128x64 SRAM macros, and a 272-
 
 ![Routed layout](doc/vdcm_enc_routed.png)
 
-The picture shows the final design of run r32, the base built from commit 44b57ae (SRAM row along the south edge,
-coefficient FIFO at the east edge, fill cells in the empty rows, M8 and M9 hidden). It was drawn by
-`scripts/layout_picture.py --routed` from the DEF of that database.
+The picture shows the final design of run r40, the base built from the RTL of commit 430bf85 with the flow of
+commit d45b3fe (SRAM row along the south edge, coefficient FIFO at the east edge, fill cells in the empty rows,
+M8 and M9 hidden). It was drawn by `scripts/layout_picture.py --routed` from the DEF of that database.
 
-The RTL and constraints of this commit have not yet been laid out to the end. They mend two faults at the ports
-and restore the SRAM margin of the plan:
+Run r40 is the base of the current RTL. Its APB port answers an access held through `presetn` with the reset
+values and errors of the register map, a slice that starts in the clk cycle after ENABLE falls takes the geometry
+held while ENABLE was 1, and the SRAM macros' setup and hold checks carry the 10% margin of their typical-only
+Liberty. Its recorded sign-off (commit d45b3fe) ends in `SIGNOFF PASS`. The base carries 347 spare cells in 33
+groups, each group with its own tie cell, and the eco1 offset select, built in and held off by a tie cell. Both
+change orders are made on it in metal only: the same cells in the same places, fill included, with only metal and
+via layers changed (see Spare cells in the plan). eco1 (run r41) moves the strap of the offset select from its low
+tie to the spare high tie. eco2 (run r42) takes spare flops and gates into use on eco1's database. Their results
+are in the first table below.
 
-- An APB access whose setup phase lies in a `presetn` reset, or whose access phase is held through one, now
-  completes at edge m+1 with the reset value of the addressed register and the error of its address and
-  direction (`rtl/apb_regs.sv`). It used to complete with 0 and no error.
-- A first beat taken in the clk cycle after a transfer that clears ENABLE now starts a slice with the geometry
-  held while ENABLE was 1 (`rtl/pix_in.sv`). It used to take the geometry of that transfer.
-- The fakeram macros' setup and hold checks now carry the 10% margin of their typical-only Liberty, as their
-  delays did (55 ps instead of 50 ps at every corner, in both SDC files).
-
-The testbench runs `apb_reset_hold` and `start_window` fail on the base RTL before the mends and pass on this RTL
-in every revision. The layout of the base from this RTL (run r40) passed global routing after a second setup repair
-in `flow/post_global_route.tcl` and detailed routing with no marker, and stopped in the repair stage's
-legalisation; see `runs/r40_port_mends.rst`. Until the base, eco1 and eco2 are laid out again and signed
-off, no layout of this RTL is signed off.
-
-The layouts signed off so far carry both faults and were checked against the macros' Liberty checks without the
-margin. Release 1.1's candidate is built from commit 44b57ae: its base carries 347 spare cells in 33 groups,
-each group with its own tie cell (beside the clamp stage, beside the APB registers, beside each quantizer lane
-and on a grid over the logic), and the eco1 offset select, built in and held off by a tie cell. Both change
-orders are made on it in metal only: the same cells in the same places, fill included, with only metal and via
-layers changed (see Spare cells in the plan). The base, run r32, was built from synthesis at commit 151e9b7,
+The layouts of release 1.1's candidate, built from commit 44b57ae, carry both port faults and were checked
+against the macros' Liberty checks without the margin. Their base, run r32, was built from synthesis at commit 151e9b7,
 its repair stage with the route procedures that commit f4c2ce0 moved into `flow/route_changes.tcl`, and ends in
 `SIGNOFF PASS` in its recorded run (commit 3546291) and in its release run (commit d04048b). eco1 (run r37)
 moves the strap of the offset select from its low tie to the spare high tie and touches 4 cells by
@@ -53,6 +42,33 @@ end in `SIGNOFF PASS` in a run with `--release` (the base at commit a833a1e, the
 
 The SRAM macros have a typical Liberty view only, which every corner uses with the 10% margin, so the setup,
 hold and power figures below are estimates.
+
+### Layouts of the current RTL
+
+The base (run r40) was built from the RTL of commit 430bf85 with the flow of commit d45b3fe, and its recorded
+sign-off ran at commit d45b3fe.
+
+| Target | Specification | Measured | Run and commit |
+|---|---|---|---|
+| Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r40 sign-off, d45b3fe (bench) |
+| Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps, SRAM delays and checks +10% | 909 ps | +8.0 ps; +122.9 ps at TT, +174.6 ps at FF | r40 sign-off, d45b3fe |
+| Hold at SS, TT and FF | met | +1.0 ps at FF, +9.6 ps at SS, +8.2 ps at TT | r40 sign-off, d45b3fe |
+| Clock tree | port skew within 5% of the period, clock slew at TT within 60 ps | port skew 35.6 ps (limit 45.5), clock slew 39.1 ps; insertion 419.0 ps at SS | r40 sign-off, d45b3fe |
+| Slew and capacitance | Liberty and SDC limits | none over | r40 sign-off, d45b3fe |
+| Logic cells | about 50,000; sign-off allows 150,000 | 74,686 synthesised (72,327 logic cells), 91,349 placed | r40 sign-off, d45b3fe |
+| Macro area | 11,958 um2 | 11,958.1 um2 | r40 sign-off, d45b3fe |
+| Outline | 1.6:1, 45% starting utilisation | 278.75 x 174.15 um (1.601:1), frozen at RTL freeze; 45.8% at the start, 51.3% after routing | r40 sign-off, d45b3fe; `make check-floorplan` |
+| SLVT share | at most 25% of cells | 14.15% of the final cells (of 91,349) | `make check-vt` on the r40 final database |
+| Coverage | 90% of lines and branches | 99.5% lines, 97.0% branches | r40 sign-off, d45b3fe |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30; 18 of 20 in control with the FIFO read check, 17 of 20 by the design's own bench alone | r40 sign-off, d45b3fe |
+| Final netlist equal to the synthesised one | proved | proved (equiv, 6 of 6 items) | r40 sign-off, d45b3fe |
+| Final netlist equal to the RTL | proved | proved; the next state of 10 of 35,153 compare points rests on 20,000 random cycles | r40 sign-off, d45b3fe |
+| Gate-level simulation of the final netlist | every bench run passes | 24 of 24 | r40 sign-off, d45b3fe |
+| Routing, DRC, LVS, antennas | clean | routing (0 markers), DRC and LVS pass; the kit has no antenna rules for the sign-off | r40 sign-off, d45b3fe |
+| Static IR drop | 3% per rail | VSS 2.53% (17.7 mV), VDD 1.31% (9.2 mV, FIFO macro) | r40 sign-off, d45b3fe |
+| Power on the bench workload | | 75.3 mW at TT, of which 53.0 mW in the macros, 5.9 mW in the clock and 1.5 mW leakage | r40 sign-off, d45b3fe |
+| Scan | every chain shifts | 16 chains, 10,757 flops | `make check-scan` on the r40 final database |
+ECO_ROWS
 
 ### Layouts of commit 44b57ae (release 1.1 candidate, before the port mends)
 
@@ -173,9 +189,14 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
 - The clock gate delay buffers of `flow/post_cts.tcl` share their names with their output nets, which the
   sign-off's netlist cannot hold. The repair stage renames the nets.
 - The repair stage repairs to 25 ps of setup and 15 ps of hold by estimate and routes only the nets of changed
-  cells. The route of those nets takes back much of the margin: in run r40 the repaired design read -43.7 ps
-  after its route, and the Vt swap stage that follows brought it to +1.7 ps. The stage repairs hold only where
-  it misses, so the base keeps +0.1 ps of hold by that stage's own reading.
+  cells. The route of those nets takes back much of the margin: in run r40 the repaired design read -49.2 ps
+  after its route, and the Vt swap stage that follows brought it to +8.0 ps, with launch registers among the
+  swapped cells. The stage repairs hold only where it misses, so the base keeps +0.9 ps of hold by the flow's
+  extraction.
+- The repair stage mends two kinds of clock tree miss on the routed tree (a late leaf of port registers, and SRAM
+  clock pins on a slow register leaf), with thresholds taken from run r40 alone. The clock tree stage's own
+  threshold for a late leaf (30 ps by its placement estimate) let run r40's leaf through, and it was not changed,
+  because that would rebuild the base from the tree.
 - A metal-only change order routes with the clock nets' non-default rules at the LEF spacing, and sets them
   back afterwards, because the router reads the base's clock pin segments under the doubled spacing and marks
   them against the supply rails (425 markers that no pass removed in runs r33 and r34). New wires can therefore
@@ -198,6 +219,7 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   recur and was not looked into.
 - The repair stage's estimate of a repaired net misses its routed slew. It repairs the nets that miss on their
   routed wires again with 40% of margin and a buffer at least every 30 um, a setting taken from one run (r40).
+  Six pins still missed after its route in run r40 (up to 348.8 ps), and the Vt swap stage swapped their drivers.
 - The placement hook's `repair_design` does not see the long net from the `scan_en` input buffer to the root
   buffers, although the same command in a separate session does, so the hook repeats that net itself.
 - The sign-off's LVS traces the GDS's metal and vias to the cells' pins only, because the kit has no LVS deck.
