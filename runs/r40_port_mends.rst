@@ -298,8 +298,8 @@ jobs, 35 minutes) passed every item:
      - +1.7 ps
      - +8.0 ps
    * - Hold at FF
-     - +0.1 ps
-     - +1.0 ps
+     - +0.09 ps
+     - +0.95 ps
    * - Port skew (limit 45.5 ps)
      - 58.1 ps
      - 35.6 ps

@@ -42,4 +42,5 @@ r36,eco2 in metal only on the r35 final database (38 spare cells; relayed event 
 r37,eco1 in metal only on the r32 final database (clock rules at the LEF spacing for the route cd57a6c),6_final; recorded sign-off PASS at cd57a6c (4 cells touched),0.005541,0,0.001547,0,0,11721.9,r35_metal_only_route.rst
 r38,eco2 in metal only on the r37 final database (38 spare cells cd57a6c),6_final; recorded sign-off PASS at cd57a6c (40 cells touched),0.00527,0,0.001549,0,0,11721.9,r35_metal_only_route.rst
 r39,full RTL from a clean checkout of 7fa2f4d (make signoff),6_final; final database netlist DEF and SDC identical to r32 and GDS equal but for dates; stopped before the sign-off runs,,,,0,0,11721.9,r35_metal_only_route.rst
-r40,full RTL with the port mends and the SRAM check margin (430bf85; flow 7ed7b28 and later),5_2_route (0 markers); repair stage stopped in its legalisation (DPL-0036 on one cell),-0.0543,-1.4932,0.0001,0,0,,r40_port_mends.rst
+r40,full RTL with the port mends and the SRAM check margin (430bf85; flow 7ed7b28 to route and d45b3fe after),6_final; recorded sign-off PASS at d45b3fe (repair stage routes the changed nets only and mends two clock tree misses),0.008016,0,0.00095,0,0,11748.96,r40_port_mends.rst
+r41,eco1 in metal only on the r40 final database (d45b3fe),6_final; recorded sign-off PASS at 9847e84 (4 cells touched; 1 net rerouted),0.008016,0,0.00095,0,0,11748.96,r41_change_orders.rst

@@ -15,19 +15,19 @@ vdcm_enc,synth_cells,74686
 vdcm_enc,timed_endpoints,46314
 vdcm_enc,wire_length_um,692433
 vdcm_enc-eco1,bench_cycles_per_block,16
-vdcm_enc-eco1,cell_area_um2,11721.9
+vdcm_enc-eco1,cell_area_um2,11749
 vdcm_enc-eco1,core_area_um2,46606.1
 vdcm_enc-eco1,die_area_um2,48544
 vdcm_enc-eco1,excepted_endpoints,128
 vdcm_enc-eco1,exceptions,16
-vdcm_enc-eco1,hold_slack_ns,0.001547
+vdcm_enc-eco1,hold_slack_ns,0.00095
 vdcm_enc-eco1,max_delays_ns,10.909
 vdcm_enc-eco1,period_ns,0.909
-vdcm_enc-eco1,power_mw,75.0262
-vdcm_enc-eco1,setup_slack_ns,0.005541
-vdcm_enc-eco1,synth_cells,74847
-vdcm_enc-eco1,timed_endpoints,46230
-vdcm_enc-eco1,wire_length_um,671091
+vdcm_enc-eco1,power_mw,75.2755
+vdcm_enc-eco1,setup_slack_ns,0.008016
+vdcm_enc-eco1,synth_cells,74865
+vdcm_enc-eco1,timed_endpoints,46314
+vdcm_enc-eco1,wire_length_um,692434
 vdcm_enc-eco2,bench_cycles_per_block,16
 vdcm_enc-eco2,cell_area_um2,11721.9
 vdcm_enc-eco2,core_area_um2,46606.1

@@ -52,7 +52,7 @@ sign-off ran at commit d45b3fe.
 |---|---|---|---|
 | Throughput at 4,096 pixels, back-to-back slices | 16.0 cycles a block | 16.000 | r40 sign-off, d45b3fe (bench) |
 | Core clock, setup at SS with scan flops, clock gates, 5% OCV, 25 ps, SRAM delays and checks +10% | 909 ps | +8.0 ps; +122.9 ps at TT, +174.6 ps at FF | r40 sign-off, d45b3fe |
-| Hold at SS, TT and FF | met | +1.0 ps at FF, +9.6 ps at SS, +8.2 ps at TT | r40 sign-off, d45b3fe |
+| Hold at SS, TT and FF | met | +0.95 ps at FF, +9.6 ps at SS, +8.2 ps at TT | r40 sign-off, d45b3fe |
 | Clock tree | port skew within 5% of the period, clock slew at TT within 60 ps | port skew 35.6 ps (limit 45.5), clock slew 39.1 ps; insertion 419.0 ps at SS | r40 sign-off, d45b3fe |
 | Slew and capacitance | Liberty and SDC limits | none over | r40 sign-off, d45b3fe |
 | Logic cells | about 50,000; sign-off allows 150,000 | 74,686 synthesised (72,327 logic cells), 91,349 placed | r40 sign-off, d45b3fe |
@@ -68,7 +68,8 @@ sign-off ran at commit d45b3fe.
 | Static IR drop | 3% per rail | VSS 2.53% (17.7 mV), VDD 1.31% (9.2 mV, FIFO macro) | r40 sign-off, d45b3fe |
 | Power on the bench workload | | 75.3 mW at TT, of which 53.0 mW in the macros, 5.9 mW in the clock and 1.5 mW leakage | r40 sign-off, d45b3fe |
 | Scan | every chain shifts | 16 chains, 10,757 flops | `make check-scan` on the r40 final database |
-ECO_ROWS
+| eco1 revision | signed off at the base targets in metal only, at most 200 cells touched | on run r40's database (run r41): `SIGNOFF PASS` with `base_layers` frozen, 4 cells touched, 1 net changed on M1 to M4 and V1 to V3; setup +8.0 ps at SS, hold +0.95 ps at FF, port skew 35.6 ps, clock slew 39.1 ps | r41 sign-off (eco1), 9847e84 |
+ECO2_ROW
 
 ### Layouts of commit 44b57ae (release 1.1 candidate, before the port mends)
 
