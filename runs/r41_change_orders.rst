@@ -28,3 +28,21 @@ with ``base_layers``, the clock tree, ports, pins and outline frozen (10 of 10 f
    touched_cells: PASS 4 cells touched
 
 Setup (+8.0 ps at SS), hold (+0.95 ps at FF), port skew (35.6 ps) and clock slew (39.1 ps) are those of the base.
+
+eco2's recorded sign-off (``-D revision=eco2 --record``) passed every item as well, and ``eco/touched_cells.py``
+counted 40 cells touched against eco1's netlist, all of them rewired (no cell added, removed, resized or
+moved):
+
+.. code-block:: text
+
+   figures: ... power_mw=75.289 ... setup_slack_ns=0.007983 hold_slack_ns=0.001029 ...
+   SIGNOFF PASS vdcm_enc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     total          40 (limit 200)
+   touched_cells: PASS 40 cells touched
+
+``make check-scan`` and ``make check-vt`` passed on both revisions' final databases (16 chains of 10,757 flops,
+14.15% SLVT).
+
+The eco2 sign-off's console log lost its first lines, because a second start of the same run, refused at once,
+wrote to the same log file. The report that the sign-off writes holds every item, and the lines after its start
+are in the log.

@@ -44,3 +44,4 @@ r38,eco2 in metal only on the r37 final database (38 spare cells cd57a6c),6_fina
 r39,full RTL from a clean checkout of 7fa2f4d (make signoff),6_final; final database netlist DEF and SDC identical to r32 and GDS equal but for dates; stopped before the sign-off runs,,,,0,0,11721.9,r35_metal_only_route.rst
 r40,full RTL with the port mends and the SRAM check margin (430bf85; flow 7ed7b28 to route and d45b3fe after),6_final; recorded sign-off PASS at d45b3fe (repair stage routes the changed nets only and mends two clock tree misses),0.008016,0,0.00095,0,0,11748.96,r40_port_mends.rst
 r41,eco1 in metal only on the r40 final database (d45b3fe),6_final; recorded sign-off PASS at 9847e84 (4 cells touched; 1 net rerouted),0.008016,0,0.00095,0,0,11748.96,r41_change_orders.rst
+r42,eco2 in metal only on the r41 final database (d45b3fe),6_final; recorded sign-off PASS at 0d816f4 (40 cells touched; 88 nets changed),0.007983,0,0.001029,0,0,11749,r41_change_orders.rst

@@ -29,16 +29,16 @@ vdcm_enc-eco1,synth_cells,74865
 vdcm_enc-eco1,timed_endpoints,46314
 vdcm_enc-eco1,wire_length_um,692434
 vdcm_enc-eco2,bench_cycles_per_block,16
-vdcm_enc-eco2,cell_area_um2,11721.9
+vdcm_enc-eco2,cell_area_um2,11749
 vdcm_enc-eco2,core_area_um2,46606.1
 vdcm_enc-eco2,die_area_um2,48544
 vdcm_enc-eco2,excepted_endpoints,136
 vdcm_enc-eco2,exceptions,16
-vdcm_enc-eco2,hold_slack_ns,0.001549
+vdcm_enc-eco2,hold_slack_ns,0.001029
 vdcm_enc-eco2,max_delays_ns,10.909
 vdcm_enc-eco2,period_ns,0.909
-vdcm_enc-eco2,power_mw,75.0395
-vdcm_enc-eco2,setup_slack_ns,0.00527
-vdcm_enc-eco2,synth_cells,74592
-vdcm_enc-eco2,timed_endpoints,46244
-vdcm_enc-eco2,wire_length_um,672295
+vdcm_enc-eco2,power_mw,75.289
+vdcm_enc-eco2,setup_slack_ns,0.007983
+vdcm_enc-eco2,synth_cells,75015
+vdcm_enc-eco2,timed_endpoints,46328
+vdcm_enc-eco2,wire_length_um,693649

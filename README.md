@@ -69,7 +69,7 @@ sign-off ran at commit d45b3fe.
 | Power on the bench workload | | 75.3 mW at TT, of which 53.0 mW in the macros, 5.9 mW in the clock and 1.5 mW leakage | r40 sign-off, d45b3fe |
 | Scan | every chain shifts | 16 chains, 10,757 flops | `make check-scan` on the r40 final database |
 | eco1 revision | signed off at the base targets in metal only, at most 200 cells touched | on run r40's database (run r41): `SIGNOFF PASS` with `base_layers` frozen, 4 cells touched, 1 net changed on M1 to M4 and V1 to V3; setup +8.0 ps at SS, hold +0.95 ps at FF, port skew 35.6 ps, clock slew 39.1 ps | r41 sign-off (eco1), 9847e84 |
-ECO2_ROW
+| ECO revision (eco2 on eco1) | the same | on run r41's database (run r42): `SIGNOFF PASS` with `base_layers` frozen, 40 cells touched, all rewired, 88 nets rerouted on M1 to M7 (89 by the sign-off's count); setup +8.0 ps at SS, hold +1.0 ps at FF, port skew 35.6 ps, clock slew 39.1 ps, IR drop 2.53%, 75.3 mW | r42 sign-off (eco2), 0d816f4 |
 
 ### Layouts of commit 44b57ae (release 1.1 candidate, before the port mends)
 
@@ -218,6 +218,9 @@ the 50,000-cell estimate, so the fewest modes that the architecture accepts come
   of the offset select onto another pin and cloned a select, which the database refuses for the marked strap
   net. One attempt of that run stopped in the stage's legalisation on one resized cell (DPL-0036), which did not
   recur and was not looked into.
+- The repair stage's search for port registers (through buffers only) repeats the loop of the clock tree
+  script's search (through any cell). Sharing one procedure would change an input of the clock tree stage and
+  rebuild the base from there, so both stay.
 - The repair stage's estimate of a repaired net misses its routed slew. It repairs the nets that miss on their
   routed wires again with 40% of margin and a buffer at least every 30 um, a setting taken from one run (r40).
   Six pins still missed after its route in run r40 (up to 348.8 ps), and the Vt swap stage swapped their drivers.
